@@ -185,8 +185,11 @@ multiplies it by j^d: d mod 4 = 0 gives (I, Q), 1 gives (-Q, I), 2 gives
 address {c[1:0], d[5:0]} as {Q[15:0], I[15:0]}.
 
 Each pass replays NW words, then waits for the pipeline and drains ``TAPS``
-taps, one a cycle. The taps are split into four banks, each with its own copy
-of the broadcast register and its own clock gate.
+taps, one a cycle. The taps are split into four banks, each with its own clock
+gate and one copy of the broadcast register for every group of up to eight
+taps. A tap first adds the three chip terms of a word into a registered word
+sum, so the accumulator loop holds only the add of that sum, and the last
+word's sum takes one more cycle before the drain.
 
 Tap selector
 ------------
@@ -375,34 +378,34 @@ units' measured schedules.
      - 17
      - NW - 1536
    * - correlation
-     - 25,731
-     - 16 passes of NW replay, ``TAPS`` drain and 7 cycles of launch and
+     - 25,747
+     - 16 passes of NW replay, ``TAPS`` drain and 8 cycles of launch and
        pipeline, then 3
    * - tap selection
      - 201
      - 4 ``TAPS`` + 9
    * - bin transform
-     - 4,106
-     - 64 bins of 64 cycles, then 10
+     - 4,107
+     - 64 bins of 64 cycles, then 11
    * - Givens sweeps
-     - 30,528
-     - 32 bin pairs x 9 rounds x 106 cycles
+     - 31,104
+     - 32 bin pairs x 9 rounds x 108 cycles
    * - last compression
-     - 145
+     - 146
      - the other bins are compressed during the next pair's sweeps
    * - angle output
      - 69
      - 64 words after the Givens engine is done, and 5 cycles of pipeline
    * - total
-     - 60,797
-     - 13% below the goal
+     - 61,391
+     - 12% below the goal
 
-A round takes 106 cycles from its first read to its last write: the
+A round takes 108 cycles from its first read to its last write: the
 dot-product unit takes two cycles a column, each CORDIC issue returns 17
 cycles later, and the two vectorings, the phase rotations and the Givens
 rotations of a pair depend on each other in turn. With one bin in flight the
 total would be about 91,000 cycles, which fails the goal, so the engine keeps
-an even and an odd bin in flight. The workload run measures 60,802 cycles.
+an even and an odd bin in flight. The workload run measures 61,396 cycles.
 The table is 5 cycles short of that figure, a difference that has not been
 traced to a unit yet.
 

@@ -49,9 +49,22 @@ module che_angle_out (
   logic        push;
   logic        pop;
 
+  // Register the frame start
+  // The strobe is accepted at the far edge of the block, so the flags and the
+  // read pointer are cleared one cycle later. No bin is written or read then.
+  logic frame_clear;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      frame_clear <= 1'b0;
+    end else begin
+      frame_clear <= frame_start;
+    end
+  end
+
   // Keep the gate open while any word is buffered or on its way out. The
   // enable is built from flops and wr_en only, never from ang_ready.
-  assign busy = wr_en | frame_start | (written[read_bin] & ~read_done) | (in_flight != 3'd0) | frame_done;
+  assign busy = wr_en | frame_clear | (written[read_bin] & ~read_done) | (in_flight != 3'd0) | frame_done;
 
   che_clock_gate u_gate (
     .clk        (clk),
@@ -60,12 +73,16 @@ module che_angle_out (
     .gclk       (gclk)
   );
 
-  // mark written bins
+  // Mark written bins. A bin written in the clear cycle is kept.
   always_ff @(posedge gclk) begin
-    if (rst || frame_start)
+    if (rst) begin
       written <= '0;
-    else if (wr_en)
-      written[wr_bin] <= 1'b1;
+    end else begin
+      if (frame_clear)
+        written <= '0;
+      if (wr_en)
+        written[wr_bin] <= 1'b1;
+    end
   end
 
   // The read is issued from flops alone, so it never waits on ang_ready.
@@ -84,7 +101,7 @@ module che_angle_out (
   );
 
   always_ff @(posedge gclk) begin
-    if (rst || frame_start) begin
+    if (rst || frame_clear) begin
       read_bin <= '0;
       read_done <= 1'b0;
     end else if (read_en) begin

@@ -49,6 +49,10 @@ module che_compress (
   logic [15:0]        psi41;
   logic [15:0]        psi32;
   logic [15:0]        psi42;
+  logic [15:0]        rotation [3];
+  logic [15:0]        psi21_negated;
+  logic [15:0]        psi31_negated;
+  logic [15:0]        psi41_negated;
 
   // Program counters, results return in issue order
   logic [4:0] issued;
@@ -56,12 +60,13 @@ module che_compress (
   logic       running_next;
   logic [4:0] issued_next;
   logic [4:0] completed_next;
+  logic       angles_pending;
 
   always_comb begin
     running_next = running;
     issued_next = issued + 5'(grant);
     completed_next = completed + 5'(result_valid);
-    if (result_valid && completed == PROGRAM_LENGTH - 5'd1)
+    if (angles_pending)
       running_next = 1'b0;
     if (start) begin
       running_next = 1'b1;
@@ -79,10 +84,13 @@ module che_compress (
     running <= running_next;
     issued <= issued_next;
     completed <= completed_next;
-    if (rst)
+    if (rst) begin
+      angles_pending <= 1'b0;
       finished <= 1'b0;
-    else
-      finished <= !start && result_valid && completed == PROGRAM_LENGTH - 5'd1;
+    end else begin
+      angles_pending <= !start && result_valid && completed == PROGRAM_LENGTH - 5'd1;
+      finished <= angles_pending;
+    end
   end
 
   // Wait for the last op that the next one reads
@@ -158,7 +166,7 @@ module che_compress (
         request_vectoring = 1'b0;
         request_x0 = x2_re[2'(issued - 5'd5)];
         request_y0 = x2_im[2'(issued - 5'd5)];
-        request_z = t1 - a[2'(issued - 5'd5)];
+        request_z = rotation[2'(issued - 5'd5)];
       end
       5'd8: begin
         request_x0 = n;
@@ -170,7 +178,7 @@ module che_compress (
         request_y0 = x2_re[1];
         request_x1 = x2_im[0];
         request_y1 = x2_im[1];
-        request_z = 16'd0 - psi21;
+        request_z = psi21_negated;
       end
       5'd10: begin
         request_x0 = n;
@@ -182,7 +190,7 @@ module che_compress (
         request_y0 = x2_re[2];
         request_x1 = x2_im[0];
         request_y1 = x2_im[2];
-        request_z = 16'd0 - psi31;
+        request_z = psi31_negated;
       end
       5'd12: begin
         request_x0 = x2_re[1];
@@ -194,7 +202,7 @@ module che_compress (
         request_y0 = x2_re[3];
         request_x1 = x2_im[0];
         request_y1 = x2_im[3];
-        request_z = 16'd0 - psi41;
+        request_z = psi41_negated;
       end
       5'd14: begin
         request_x0 = x2_re[2];
@@ -237,14 +245,18 @@ module che_compress (
         5'd2: begin
           m[3] <= result_x0;
           t1 <= result_z;
+          rotation[0] <= result_z - a[0];
+          rotation[1] <= result_z - a[1];
         end
         5'd3: begin
           m[2] <= result_x0;
           a[2] <= result_z;
+          rotation[2] <= t1 - result_z;
         end
         5'd4: begin
           n <= result_x0;
           psi21 <= result_z;
+          psi21_negated <= 16'd0 - result_z;
         end
         5'd5, 5'd6, 5'd7: begin
           x2_re[2'(result_op - 5'd5)] <= result_x0;
@@ -253,6 +265,7 @@ module che_compress (
         5'd8: begin
           n <= result_x0;
           psi31 <= result_z;
+          psi31_negated <= 16'd0 - result_z;
         end
         5'd9: begin
           x2_re[0] <= result_x0;
@@ -262,6 +275,7 @@ module che_compress (
         end
         5'd10: begin
           psi41 <= result_z;
+          psi41_negated <= 16'd0 - result_z;
         end
         5'd11: begin
           x2_re[0] <= result_x0;
@@ -298,7 +312,8 @@ module che_compress (
     end
   end
 
-  // Quantize the angles
+  // Quantize the angles in the cycle after the last result. The unit stays running until then,
+  // so the next bin cannot start before the word leaves.
   logic [15:0] phi11;
   logic [15:0] phi21;
   logic [15:0] phi31;
@@ -321,7 +336,10 @@ module che_compress (
       psi_code = z[13:10];
   endfunction
 
-  assign angles = {psi_code(psi42), psi_code(psi32), psi_code(psi41), psi_code(psi31), psi_code(psi21),
-                   phi32[15:10], phi22[15:10], phi31[15:10], phi21[15:10], phi11[15:10]};
+  always_ff @(posedge clk) begin
+    if (angles_pending)
+      angles <= {psi_code(psi42), psi_code(psi32), psi_code(psi41), psi_code(psi31), psi_code(psi21),
+                 phi32[15:10], phi22[15:10], phi31[15:10], phi21[15:10], phi11[15:10]};
+  end
 
 endmodule

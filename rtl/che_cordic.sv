@@ -1,8 +1,7 @@
 // Pipelined CORDIC
 
 module che_cordic #(
-  parameter int TAG_WIDTH = 8,
-  parameter int STAGE_ITERATIONS = 1
+  parameter int TAG_WIDTH = 8
 ) (
   input  logic                 clk,
   input  logic                 rst,
@@ -23,9 +22,7 @@ module che_cordic #(
   output logic [15:0]          out_z
 );
 
-  // STAGE_ITERATIONS must divide 14. Two iterations in a stage miss 852 ps at SS without SLVT cells,
-  // so the default is one.
-  localparam int STAGES = 14 / STAGE_ITERATIONS;
+  localparam int STAGES = 14;
   localparam int DEPTH = STAGES + 3;
 
   function automatic logic [15:0] atan_step(input int i);
@@ -110,35 +107,39 @@ module che_cordic #(
     logic signed [20:0] y1_next;
     logic [15:0]        z_next;
 
-    always_comb begin
-      logic               plus;
-      logic signed [20:0] x0_old;
-      logic signed [20:0] x1_old;
+    // Form both directions and select with the sign once the adds are done, so the direction
+    // does not wait for its fanout before the carry chains. Keep stops synthesis from sharing
+    // each pair back into one adder behind the select.
+    (* keep *) logic signed [20:0] x0_plus;
+    (* keep *) logic signed [20:0] x0_minus;
+    (* keep *) logic signed [20:0] y0_plus;
+    (* keep *) logic signed [20:0] y0_minus;
+    (* keep *) logic signed [20:0] x1_plus;
+    (* keep *) logic signed [20:0] x1_minus;
+    (* keep *) logic signed [20:0] y1_plus;
+    (* keep *) logic signed [20:0] y1_minus;
+    (* keep *) logic [15:0]        z_plus;
+    (* keep *) logic [15:0]        z_minus;
+    logic                          plus;
 
-      x0_next = x0[stage];
-      y0_next = y0[stage];
-      x1_next = x1[stage];
-      y1_next = y1[stage];
-      z_next = z[stage];
-      for (int k = 0; k < STAGE_ITERATIONS; k++) begin
-        plus = vectoring[stage] ? !y0_next[20] : z_next[15];
-        x0_old = x0_next;
-        x1_old = x1_next;
-        if (plus) begin
-          x0_next = x0_next + (y0_next >>> (STAGE_ITERATIONS * stage + k));
-          y0_next = y0_next - (x0_old >>> (STAGE_ITERATIONS * stage + k));
-          x1_next = x1_next + (y1_next >>> (STAGE_ITERATIONS * stage + k));
-          y1_next = y1_next - (x1_old >>> (STAGE_ITERATIONS * stage + k));
-          z_next = z_next + atan_step(STAGE_ITERATIONS * stage + k);
-        end else begin
-          x0_next = x0_next - (y0_next >>> (STAGE_ITERATIONS * stage + k));
-          y0_next = y0_next + (x0_old >>> (STAGE_ITERATIONS * stage + k));
-          x1_next = x1_next - (y1_next >>> (STAGE_ITERATIONS * stage + k));
-          y1_next = y1_next + (x1_old >>> (STAGE_ITERATIONS * stage + k));
-          z_next = z_next - atan_step(STAGE_ITERATIONS * stage + k);
-        end
-      end
-    end
+    assign x0_plus = x0[stage] + (y0[stage] >>> stage);
+    assign x0_minus = x0[stage] - (y0[stage] >>> stage);
+    assign y0_plus = y0[stage] - (x0[stage] >>> stage);
+    assign y0_minus = y0[stage] + (x0[stage] >>> stage);
+    assign x1_plus = x1[stage] + (y1[stage] >>> stage);
+    assign x1_minus = x1[stage] - (y1[stage] >>> stage);
+    assign y1_plus = y1[stage] - (x1[stage] >>> stage);
+    assign y1_minus = y1[stage] + (x1[stage] >>> stage);
+    assign z_plus = z[stage] + atan_step(stage);
+    assign z_minus = z[stage] - atan_step(stage);
+
+    // Select the direction
+    assign plus = vectoring[stage] ? !y0[stage][20] : z[stage][15];
+    assign x0_next = plus ? x0_plus : x0_minus;
+    assign y0_next = plus ? y0_plus : y0_minus;
+    assign x1_next = plus ? x1_plus : x1_minus;
+    assign y1_next = plus ? y1_plus : y1_minus;
+    assign z_next = plus ? z_plus : z_minus;
 
     always_ff @(posedge clk) begin
       x0[stage + 1] <= x0_next;

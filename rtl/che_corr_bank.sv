@@ -42,20 +42,32 @@ module che_corr_bank #(
     end
   end
 
-  // Broadcast register
-  // Every bank keeps its own copy of the replayed chips to split the fanout,
-  // so synthesis must not merge the four copies.
-  (* keep *) logic [83:0] chips_q;
-  (* keep *) logic        chips_valid_q;
+  // Broadcast registers
+  // Each group of up to eight taps gets its own copy of the replayed chips to
+  // split the fanout across the bank. Odd groups hold the copy inverted,
+  // because synthesis merges equal flops even on kept wires.
+  localparam int GROUPS = (BANK_TAPS + 7) / 8;
+  localparam int GROUP_TAPS = (BANK_TAPS + GROUPS - 1) / GROUPS;
 
-  always_ff @(posedge gclk) begin
-    if (rst | ~chips_valid) begin
-      chips_q <= '0;
-      chips_valid_q <= 1'b0;
-    end else begin
-      chips_q <= chips;
-      chips_valid_q <= 1'b1;
+  logic [83:0] group_chips [GROUPS];
+  logic        group_valid [GROUPS];
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    localparam logic [84:0] POLARITY = (g % 2 == 1) ? '1 : '0;
+
+    (* keep *) logic [83:0] chips_q;
+    (* keep *) logic        chips_valid_q;
+
+    always_ff @(posedge gclk) begin
+      if (rst | ~chips_valid) begin
+        {chips_valid_q, chips_q} <= POLARITY;
+      end else begin
+        {chips_valid_q, chips_q} <= {1'b1, chips} ^ POLARITY;
+      end
     end
+
+    assign group_chips[g] = chips_q ^ POLARITY[83:0];
+    assign group_valid[g] = chips_valid_q ^ POLARITY[84];
   end
 
   // Reference shift register
@@ -86,8 +98,8 @@ module che_corr_bank #(
       .clk      (gclk),
       .clear    (rst | clear_q),
       .shift    (shift_q),
-      .valid    (chips_valid_q),
-      .chips    (chips_q),
+      .valid    (group_valid[i / GROUP_TAPS]),
+      .chips    (group_chips[i / GROUP_TAPS]),
       .reference({reference[i], reference[i + 1], reference[i + 2]}),
       .shift_in (acc[i + 1]),
       .acc      (acc[i])

@@ -32,6 +32,22 @@ module che_corr_tap (
     end
   end
 
+  // Add the three terms of a word
+  // The sum is registered, so that the accumulator loop holds a single
+  // two-input add and the chip select and broadcast wires stay outside it.
+  logic [8:0] word_i;
+  logic [8:0] word_q;
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      word_i <= '0;
+      word_q <= '0;
+    end else begin
+      word_i <= 9'(term_i[0]) + 9'(term_i[1]) + 9'(term_i[2]);
+      word_q <= 9'(term_q[0]) + 9'(term_q[1]) + 9'(term_q[2]);
+    end
+  end
+
   // Accumulate with a delayed carry
   // Only the low 10 bits are added in the loop. Their carry is registered and
   // added into the high 9 bits one cycle later, and the drain adds the last one.
@@ -44,8 +60,8 @@ module che_corr_tap (
   logic [10:0] next_i;
   logic [10:0] next_q;
 
-  assign next_i = add_low(low_i, term_i[0], term_i[1], term_i[2]);
-  assign next_q = add_low(low_q, term_q[0], term_q[1], term_q[2]);
+  assign next_i = 11'(low_i) + 11'(word_i);
+  assign next_q = 11'(low_q) + 11'(word_q);
 
   always_ff @(posedge clk) begin
     if (clear) begin
@@ -68,26 +84,5 @@ module che_corr_tap (
   end
 
   assign acc = {carry_q, high_q, low_q, carry_i, high_i, low_i};
-
-  // Add three terms to the low bits through a carry-save stage
-  function automatic logic [10:0] add_low(input logic [9:0] value, input logic [6:0] first, input logic [6:0] second, input logic [6:0] third);
-    logic [10:0] a;
-    logic [10:0] b;
-    logic [10:0] c;
-    logic [10:0] d;
-    logic [10:0] terms_sum;
-    logic [10:0] terms_carry;
-    logic [10:0] out_sum;
-    logic [10:0] out_carry;
-    a = 11'(value);
-    b = 11'(first);
-    c = 11'(second);
-    d = 11'(third);
-    terms_sum = b ^ c ^ d;
-    terms_carry = ((b & c) | (b & d) | (c & d)) << 1;
-    out_sum = a ^ terms_sum ^ terms_carry;
-    out_carry = ((a & terms_sum) | (a & terms_carry) | (terms_sum & terms_carry)) << 1;
-    return out_sum + out_carry;
-  endfunction
 
 endmodule

@@ -27,6 +27,7 @@ module che_correlator #(
     IDLE,
     LAUNCH,
     REPLAY,
+    SETTLE,
     FLUSH,
     DRAIN
   } state_t;
@@ -71,8 +72,12 @@ module che_correlator #(
         end
         REPLAY: begin
           if (rp_valid & rp_last) begin
-            state <= FLUSH;
+            state <= SETTLE;
           end
+        end
+        // Let the last word's registered sum reach the accumulators
+        SETTLE: begin
+          state <= FLUSH;
         end
         FLUSH: begin
           drain_count <= '0;

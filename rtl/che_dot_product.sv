@@ -21,11 +21,10 @@ module che_dot_product (
   // A column is taken every second cycle. Its squares go through the four multipliers in the
   // first cycle and its cross products in the second.
 
-  // Register the column
-  logic signed [15:0] a_re;
-  logic signed [15:0] a_im;
-  logic signed [15:0] b_re;
-  logic signed [15:0] b_im;
+  // Register the multiplier operands. The cross products take the same values in other places,
+  // so the registers swap them to keep the select out of the multiplier stage.
+  logic signed [15:0] left [4];
+  logic signed [15:0] right [4];
   logic               column_valid;
   logic               column_first;
   logic               column_last;
@@ -34,13 +33,22 @@ module che_dot_product (
 
   always_ff @(posedge clk) begin
     if (in_valid) begin
-      a_re <= in_a_re;
-      a_im <= in_a_im;
-      b_re <= in_b_re;
-      b_im <= in_b_im;
+      left[0] <= in_a_re;
+      left[1] <= in_a_im;
+      left[2] <= in_b_re;
+      left[3] <= in_b_im;
+      right[0] <= in_a_re;
+      right[1] <= in_a_im;
+      right[2] <= in_b_re;
+      right[3] <= in_b_im;
       column_first <= in_first;
       column_last <= in_last;
       column_lane <= in_lane;
+    end else begin
+      left[2] <= left[1];
+      left[3] <= left[0];
+      right[0] <= right[2];
+      right[1] <= right[3];
     end
   end
 
@@ -99,23 +107,12 @@ module che_dot_product (
   endfunction
 
   // Multiply into carry-save form
-  logic signed [15:0] left [4];
-  logic signed [15:0] right [4];
   logic [63:0]        part [4];
   logic               part_square;
   logic               part_cross;
   logic               part_first;
   logic               part_last;
   logic [1:0]         part_lane;
-
-  assign left[0] = a_re;
-  assign left[1] = a_im;
-  assign left[2] = cross_phase ? a_im : b_re;
-  assign left[3] = cross_phase ? a_re : b_im;
-  assign right[0] = cross_phase ? b_re : a_re;
-  assign right[1] = cross_phase ? b_im : a_im;
-  assign right[2] = b_re;
-  assign right[3] = b_im;
 
   always_ff @(posedge clk) begin
     for (int n = 0; n < 4; n++)
@@ -135,7 +132,38 @@ module che_dot_product (
     end
   end
 
-  // Full products
+  // Add the low halves of the products
+  logic [16:0]        low_sum [4];
+  logic [15:0]        high_sum [4];
+  logic [15:0]        high_carry [4];
+  logic               low_square;
+  logic               low_cross;
+  logic               low_first;
+  logic               low_last;
+  logic [1:0]         low_lane;
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      low_sum[k] <= 17'(part[k][15:0]) + 17'(part[k][47:32]);
+      high_sum[k] <= part[k][31:16];
+      high_carry[k] <= part[k][63:48];
+    end
+    low_first <= part_first;
+    low_last <= part_last;
+    low_lane <= part_lane;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      low_square <= 1'b0;
+      low_cross <= 1'b0;
+    end else begin
+      low_square <= part_square;
+      low_cross <= part_cross;
+    end
+  end
+
+  // Add the high halves with the carry of the low ones
   logic signed [31:0] product [4];
   logic               product_square;
   logic               product_cross;
@@ -145,10 +173,10 @@ module che_dot_product (
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++)
-      product[k] <= part[k][63:32] + part[k][31:0];
-    product_first <= part_first;
-    product_last <= part_last;
-    product_lane <= part_lane;
+      product[k] <= {high_sum[k] + high_carry[k] + 16'(low_sum[k][16]), low_sum[k][15:0]};
+    product_first <= low_first;
+    product_last <= low_last;
+    product_lane <= low_lane;
   end
 
   always_ff @(posedge clk) begin
@@ -156,19 +184,19 @@ module che_dot_product (
       product_square <= 1'b0;
       product_cross <= 1'b0;
     end else begin
-      product_square <= part_square;
-      product_cross <= part_cross;
+      product_square <= low_square;
+      product_cross <= low_cross;
     end
   end
 
-  // Accumulate energy and difference from the squares, gamma from the cross_phase products.
+  // Accumulate energy and difference from the squares, gamma from the cross products.
   // The products of b enter the difference and gamma_im inverted, and the ones are added back.
+  // Each sum is updated every second cycle, so the reduction and the carry-propagate add take
+  // one cycle each.
   logic [34:0] energy;
   logic [34:0] difference;
   logic [34:0] gamma_re;
   logic [34:0] gamma_im;
-  logic [34:0] sum_upper;
-  logic [34:0] sum_lower;
   logic [34:0] term [4];
   logic [34:0] square_term [4];
   logic [34:0] lower_term [2];
@@ -180,7 +208,7 @@ module che_dot_product (
     carry_save = {x ^ y ^ z, ((x & y) | (x & z) | (y & z)) << 1};
   endfunction
 
-  // Reduce five terms to two, then add once. The free carry LSBs take the constant.
+  // Reduce five terms to two. The free carry LSBs take the constant.
   logic [69:0] upper_first;
   logic [69:0] upper_second;
   logic [69:0] upper_third;
@@ -201,22 +229,51 @@ module che_dot_product (
     upper_first = carry_save(upper_start, term[0], term[1]);
     upper_second = carry_save(upper_first[69:35], upper_first[34:0], square_term[2]);
     upper_third = carry_save(upper_second[69:35], upper_second[34:0], square_term[3]);
-    sum_upper = upper_third[69:35] + upper_third[34:0];
 
     lower_first = carry_save(lower_start, square_term[0], square_term[1]);
     lower_first[0] = 1'b1;
     lower_second = carry_save(lower_first[69:35], lower_first[34:0], lower_term[0]);
     lower_second[0] = product_square;
     lower_third = carry_save(lower_second[69:35], lower_second[34:0], lower_term[1]);
-    sum_lower = lower_third[69:35] + lower_third[34:0];
+  end
+
+  logic [69:0] upper_reduced;
+  logic [69:0] lower_reduced;
+  logic        reduced_square;
+  logic        reduced_cross;
+  logic        reduced_last;
+  logic [1:0]  reduced_lane;
+
+  always_ff @(posedge clk) begin
+    upper_reduced <= upper_third;
+    lower_reduced <= lower_third;
+    reduced_last <= product_last;
+    reduced_lane <= product_lane;
   end
 
   always_ff @(posedge clk) begin
-    if (product_square) begin
+    if (rst) begin
+      reduced_square <= 1'b0;
+      reduced_cross <= 1'b0;
+    end else begin
+      reduced_square <= product_square;
+      reduced_cross <= product_cross;
+    end
+  end
+
+  // Add once into the sums
+  logic [34:0] sum_upper;
+  logic [34:0] sum_lower;
+
+  assign sum_upper = upper_reduced[69:35] + upper_reduced[34:0];
+  assign sum_lower = lower_reduced[69:35] + lower_reduced[34:0];
+
+  always_ff @(posedge clk) begin
+    if (reduced_square) begin
       energy <= sum_upper;
       difference <= sum_lower;
     end
-    if (product_cross) begin
+    if (reduced_cross) begin
       gamma_re <= sum_upper;
       gamma_im <= sum_lower;
     end
@@ -233,7 +290,7 @@ module che_dot_product (
       shift_valid <= 1'b0;
       out_pending <= 1'b0;
     end else begin
-      shift_valid <= product_square && product_last;
+      shift_valid <= reduced_square && reduced_last;
       out_pending <= shift_valid;
     end
   end
@@ -248,7 +305,7 @@ module che_dot_product (
     end
     if (shift_valid) begin
       shift <= (length > 6'd16) ? 5'(length - 6'd16) : 5'd0;
-      shift_lane <= product_lane;
+      shift_lane <= reduced_lane;
     end
   end
 

@@ -56,7 +56,28 @@ module che_frame_ctl (
   // Hold the angle words until the Givens engine is done, so that every word
   // of a frame carries the same saturation flag.
   assign send_enable = (state == OUTPUT);
-  assign idle = !busy & cfg_enable & cfg_loaded & !rst;
+
+  // Register the acceptance condition
+  // The strobe decision crosses the block to capture and back, so idle comes
+  // from a flop on the free clock. CTRL.enable and the loaded flag therefore
+  // take effect one cycle later than the state.
+  logic output_seen;
+  logic leaving;
+  logic idle_next;
+  logic ready;
+
+  assign leaving = ((state == GIVENS) & givens_done & (output_seen | output_done)) | ((state == OUTPUT) & output_done);
+  assign idle_next = ((state == IDLE) & ~frame_start) | leaving;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ready <= 1'b0;
+    end else begin
+      ready <= idle_next & cfg_enable & cfg_loaded;
+    end
+  end
+
+  assign idle = ready & !rst;
 
   // Clock gate
   logic gclk;
@@ -69,8 +90,6 @@ module che_frame_ctl (
   );
 
   // Step through the units
-  logic output_seen;
-
   always_ff @(posedge gclk) begin
     if (rst) begin
       state <= IDLE;
@@ -137,6 +156,19 @@ module che_frame_ctl (
     end
   end
 
+  // Delay the accepted strobe for the frame counters
+  // The strobe comes back from capture late in the cycle, so the number, the
+  // flags and the latency count start one cycle after it.
+  logic started;
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      started <= 1'b0;
+    end else begin
+      started <= frame_start;
+    end
+  end
+
   // Number the frames and collect their flags
   logic [3:0] next_number;
 
@@ -146,7 +178,7 @@ module che_frame_ctl (
       frame_number <= '0;
       frame_parity_err <= 1'b0;
       frame_sat <= 1'b0;
-    end else if (frame_start) begin
+    end else if (started) begin
       frame_number <= next_number;
       next_number <= next_number + 4'd1;
       frame_parity_err <= 1'b0;
@@ -174,8 +206,9 @@ module che_frame_ctl (
       elapsed <= '0;
       latency <= '0;
     end else begin
-      if (frame_start) begin
-        elapsed <= 18'd1;
+      // Load 2, because started lags the accepted strobe by one cycle
+      if (started) begin
+        elapsed <= 18'd2;
       end else if (elapsed != '1) begin
         elapsed <= elapsed + 18'd1;
       end

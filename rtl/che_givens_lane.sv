@@ -63,7 +63,7 @@ module che_givens_lane (
   logic signed [17:0] energy_diff;
   logic signed [17:0] magnitude;
   logic [15:0]        phi;
-  logic [14:0]        theta;
+  logic [15:0]        theta_negated;
 
   // Issue and result counters, ops run in program order
   logic       loaded;
@@ -164,7 +164,7 @@ module che_givens_lane (
         request_y0 = b_re[column];
         request_x1 = 18'(a_im[column]);
         request_y1 = b_im[column];
-        request_z = 16'd0 - {1'b0, theta};
+        request_z = theta_negated;
       end
     endcase
   end
@@ -210,9 +210,10 @@ module che_givens_lane (
       magnitude <= result_x0[17:0];
       phi <= result_z;
     end
-    // A vectoring of (x, 0) can end just below zero, which reads as 0.
+    // A vectoring of (x, 0) can end just below zero, which reads as 0. Theta is kept negated
+    // for the Givens rotations.
     if (result_valid && result_op == OP_VECTOR_ENERGY)
-      theta <= (result_z[15:14] == 2'b11) ? 15'd0 : result_z[15:1];
+      theta_negated <= (result_z[15:14] == 2'b11) ? 16'd0 : 16'd0 - {1'b0, result_z[15:1]};
   end
 
   // Flag clipping in the write-back

@@ -342,22 +342,26 @@ module che_givens_seq (
   end
 
   // Grant the lowest class, then the lowest unit
-  always_comb begin
-    logic found;
+  logic [UNITS-1:0] class_request [4];
+  logic [UNITS-1:0] first_class;
 
-    unit_grant = '0;
-    found = 1'b0;
+  always_comb begin
     for (int class_index = 0; class_index < 4; class_index++) begin
-      for (int unit = 0; unit < UNITS; unit++) begin
-        if (!found && unit_request[unit] && unit_class[unit] == 2'(class_index)) begin
-          unit_grant[unit] = 1'b1;
-          found = 1'b1;
-        end
-      end
+      for (int unit = 0; unit < UNITS; unit++)
+        class_request[class_index][unit] = unit_request[unit] && unit_class[unit] == 2'(class_index);
     end
+    if (|class_request[0])
+      first_class = class_request[0];
+    else if (|class_request[1])
+      first_class = class_request[1];
+    else if (|class_request[2])
+      first_class = class_request[2];
+    else
+      first_class = class_request[3];
+    unit_grant = first_class & ~(first_class - UNITS'(1));
   end
 
-  // Register the granted request
+  // Register the granted request through a one-hot AND-OR mux
   logic               issue_valid;
   logic               issue_vectoring;
   logic signed [17:0] issue_x0;
@@ -375,17 +379,37 @@ module che_givens_seq (
   end
 
   always_ff @(posedge clk) begin
+    logic               vectoring;
+    logic signed [17:0] x0;
+    logic signed [17:0] y0;
+    logic signed [17:0] x1;
+    logic signed [17:0] y1;
+    logic [15:0]        z;
+    logic [7:0]         tag;
+
+    vectoring = 1'b0;
+    x0 = '0;
+    y0 = '0;
+    x1 = '0;
+    y1 = '0;
+    z = '0;
+    tag = '0;
     for (int unit = 0; unit < UNITS; unit++) begin
-      if (unit_grant[unit]) begin
-        issue_vectoring <= unit_vectoring[unit];
-        issue_x0 <= unit_x0[unit];
-        issue_y0 <= unit_y0[unit];
-        issue_x1 <= unit_x1[unit];
-        issue_y1 <= unit_y1[unit];
-        issue_z <= unit_z[unit];
-        issue_tag <= {3'(unit), unit_op[unit]};
-      end
+      vectoring |= unit_grant[unit] & unit_vectoring[unit];
+      x0 |= {18{unit_grant[unit]}} & unit_x0[unit];
+      y0 |= {18{unit_grant[unit]}} & unit_y0[unit];
+      x1 |= {18{unit_grant[unit]}} & unit_x1[unit];
+      y1 |= {18{unit_grant[unit]}} & unit_y1[unit];
+      z |= {16{unit_grant[unit]}} & unit_z[unit];
+      tag |= {8{unit_grant[unit]}} & {3'(unit), unit_op[unit]};
     end
+    issue_vectoring <= vectoring;
+    issue_x0 <= x0;
+    issue_y0 <= y0;
+    issue_x1 <= x1;
+    issue_y1 <= y1;
+    issue_z <= z;
+    issue_tag <= tag;
   end
 
   che_cordic #(

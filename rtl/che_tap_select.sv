@@ -93,21 +93,16 @@ module che_tap_select #(
     end
   end
 
-  // Split each square into byte products
-  // With x = 256 h + l, x^2 = 65536 h^2 + 512 h l + l^2 for a signed h and an
-  // unsigned l, which keeps each multiplier at 8 by 8 bits.
-  logic signed [7:0]  high [8];
-  logic [7:0]         low [8];
-  logic signed [15:0] high_product [8];
-  logic [14:0]        high_square [8];
-  logic signed [16:0] cross_product [8];
-  logic [15:0]        low_square [8];
+  // Square each value in carry-save form
+  // The partial products and their reduction to two rows fill one stage, and
+  // the add that resolves the rows fills the next.
+  logic [30:0] square_sum [8];
+  logic [30:0] square_carry [8];
+  logic [61:0] square_rows [8];
 
   always_comb begin
     for (int v = 0; v < 8; v++) begin
-      high[v] = data_q[16*v + 8 +: 8];
-      low[v] = data_q[16*v +: 8];
-      high_product[v] = high[v] * high[v];
+      square_rows[v] = square_partial(data_q[16*v +: 16]);
     end
   end
 
@@ -122,24 +117,23 @@ module che_tap_select #(
   always_ff @(posedge gclk) begin
     for (int v = 0; v < 8; v++) begin
       if (rst) begin
-        high_square[v] <= '0;
-        cross_product[v] <= '0;
-        low_square[v] <= '0;
+        square_sum[v] <= '0;
+        square_carry[v] <= '0;
       end else begin
-        high_square[v] <= high_product[v][14:0];
-        cross_product[v] <= high[v] * signed'({1'b0, low[v]});
-        low_square[v] <= low[v] * low[v];
+        {square_carry[v], square_sum[v]} <= square_rows[v];
       end
     end
   end
 
-  // Combine byte products
-  logic [32:0] combined [8];
+  // Resolve each square
+  // The rows come short by 2^16, the offset left over from the negative
+  // partial products of the sign bit.
+  logic [30:0] combined [8];
   logic [30:0] square [8];
 
   always_comb begin
     for (int v = 0; v < 8; v++) begin
-      combined[v] = (33'(high_square[v]) << 16) + (33'(cross_product[v]) << 9) + 33'(low_square[v]);
+      combined[v] = square_sum[v] + square_carry[v] + 31'h10000;
     end
   end
 
@@ -156,7 +150,7 @@ module che_tap_select #(
       if (rst) begin
         square[v] <= '0;
       end else begin
-        square[v] <= combined[v][30:0];
+        square[v] <= combined[v];
       end
     end
   end
@@ -306,6 +300,42 @@ module che_tap_select #(
       done <= insert_last;
     end
   end
+
+  // Form the partial products of a signed 16-bit square as two rows
+  // With x = x_low - 2^15 x[15], x^2 = x_low^2 - 2^16 x[15] x_low + 2^30 x[15].
+  // The products x[i] x[j] of x_low^2 are folded to weight i + j + 1, and rows
+  // i and i + 8 never overlap, so they share a vector. The negative term is
+  // entered as its inverted bits, which leaves the rows 2^16 short modulo 2^31.
+  function automatic logic [61:0] square_partial(input logic [15:0] x);
+    logic [30:0] row [9];
+    logic [61:0] level [6];
+    for (int r = 0; r < 9; r++) begin
+      row[r] = '0;
+    end
+    for (int i = 0; i < 15; i++) begin
+      row[i % 8][2*i] = x[i];
+      for (int j = i + 1; j < 15; j++) begin
+        row[i % 8][i + j + 1] = x[i] & x[j];
+      end
+      row[8][16 + i] = ~(x[i] & x[15]);
+    end
+    row[7][30] = x[15];
+    level[0] = compress31(row[0], row[1], row[2]);
+    level[1] = compress31(row[3], row[4], row[5]);
+    level[2] = compress31(row[6], row[7], row[8]);
+    level[3] = compress31(level[0][30:0], level[0][61:31], level[1][30:0]);
+    level[4] = compress31(level[1][61:31], level[2][30:0], level[2][61:31]);
+    level[5] = compress31(level[3][30:0], level[3][61:31], level[4][30:0]);
+    return compress31(level[5][30:0], level[5][61:31], level[4][61:31]);
+  endfunction
+
+  function automatic logic [61:0] compress31(input logic [30:0] a, input logic [30:0] b, input logic [30:0] c);
+    logic [30:0] sum;
+    logic [30:0] carry;
+    sum = a ^ b ^ c;
+    carry = ((a & b) | (a & c) | (b & c)) << 1;
+    return {carry, sum};
+  endfunction
 
   // Reduce three words to a sum and a carry word
   function automatic logic [67:0] compress(input logic [33:0] a, input logic [33:0] b, input logic [33:0] c);

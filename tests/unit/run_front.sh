@@ -6,7 +6,7 @@ cd "$(dirname "$0")/../.."
 taps=${TAPS:-48}
 rtl=${RTL_DIR:-rtl}
 cases_dir=${CASES:-tests/cases}
-build=build/front/obj_$taps${RTL_DIR:+_$(basename $rtl)}
+build=${FRONT_BUILD:-build/front}/obj_$taps${RTL_DIR:+_$(basename $rtl)}
 mkdir -p "$build"
 
 echo "front: building with TAPS=$taps"

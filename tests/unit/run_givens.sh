@@ -4,7 +4,7 @@ set -u
 cd "$(dirname "$0")/../.."
 
 cases_dir=${CASES:-tests/cases}
-build=build/givens/obj_unit
+build=${GIVENS_BUILD:-build/givens/obj_unit}
 mkdir -p "$build"
 
 echo "givens: building"
