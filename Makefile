@@ -35,9 +35,26 @@ bench:
 	$(SIGNOFF) run signoff/che.toml --only lock,design,bench --out $(BUILD)/signoff/bench
 
 bench-mutants:
-	$(SIGNOFF) run signoff/che.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/mutants
+	$(SIGNOFF) run signoff/che.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/mutants
 
 include flow/flow.mk
+include scripts/scan.mk
+
+# Sign-off: the command on the final layout, then the project's own checks.
+# Every check runs, and the target fails if any of them failed.
+SIGNOFF_JOBS ?= 8
+
+.PHONY: signoff
+signoff: gds
+	@status=0; \
+	$(SIGNOFF) run signoff/che.toml -j $(SIGNOFF_JOBS) --record || status=1; \
+	$(MAKE) --no-print-directory scan-flush-final || status=1; \
+	bash scripts/reset_xcheck.sh || status=1; \
+	$(MAKE) --no-print-directory check-final || status=1; \
+	$(MAKE) --no-print-directory check-final-bad || status=1; \
+	$(MAKE) --no-print-directory clock-report || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff: a check failed"; fi; \
+	exit $$status
 
 # Continuous integration
 ci: model-check unit-tests bench-mutants ci-flow

@@ -139,7 +139,7 @@ of these hold in the cycle after the strobe:
 * no frame is in the block.
 
 An accepted strobe starts a frame. The core captures 1536 + ceil((TAPS-1)/3)
-+ 1 words from the strobe's word on (1,556 at ``TAPS`` = 56). A strobe that is
++ 1 words from the strobe's word on (1,553 at ``TAPS`` = 48). A strobe that is
 not accepted is ignored. It adds 1 to ``IGNORED_COUNT`` and raises
 ``STATUS.strobe_ignored``, and the frame in progress is not disturbed.
 
@@ -308,8 +308,8 @@ acknowledged and ignored. Writes to read-only registers are ignored.
 
 A frame is completed when its last angle word is accepted. Parity is checked
 only on the replay passes of stream 0, so each stored chip is checked once.
-A frame captured with ``CTRL.parity_invert`` set adds 4 x 3 x 1,556 = 18,672
-to ``PARITY_COUNT`` at ``TAPS`` = 56.
+A frame captured with ``CTRL.parity_invert`` set adds 4 x 3 x 1,553 = 18,636
+to ``PARITY_COUNT`` at ``TAPS`` = 48.
 
 The core keeps the counters, busy, cfg_loaded and the latency, and sends them
 to the control domain as a snapshot. A new snapshot starts as soon as the

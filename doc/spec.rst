@@ -77,11 +77,13 @@ It is idle when all of these hold:
 * no frame is in the block, that is, the last angle word of the previous
   frame has been accepted on the angle bus.
 
+The idle condition is kept in a register, so a change of ``CTRL.enable`` or of
+the loaded state reaches the strobe one core cycle after it reaches the core.
 A strobe that arrives at any other time is ignored. It increments
 ``IGNORED_COUNT`` and sets the ``strobe_ignored`` event. Because a frame stays
 in the block until its last angle word leaves, each frame's angles depend on
 that frame's samples alone. The shortest spacing between two accepted strobes
-is therefore 1,536 + L cycles, where L is the latency below (about 60,800
+is therefore 1,536 + L cycles, where L is the latency below (about 61,400
 cycles at ``TAPS`` = 48).
 
 Capture

@@ -10,8 +10,9 @@ export CHE_SDC = $(CHE_FLOW)/che_func.sdc
 TAPS ?= 56
 
 # Threads
-# Pin the count, so that placement and repair repeat from run to run.
-export NUM_CORES = 8
+# Pin the count, so that placement and routing repeat from run to run. The flow
+# runs alone on a 15-core machine.
+export NUM_CORES = 14
 
 # Reports
 # The stock metrics reports take minutes a stage at this size. flow/report.tcl gives the figures.
@@ -44,6 +45,12 @@ export ADDER_MAP_FILE :=
 export SYNTH_ARGS = -noabc
 export ABC_CLOCK_PERIOD_IN_PS = 852
 
+# ABC runs a shorter script (flow/synth.tcl). The stock script's closing downsizing
+# slowed every cone to the slowest one: the carry-save MAC stage, +283 ps alone
+# without wires, came out at -115 ps in the whole block. With the shorter script the
+# block's worst path before placement is +127 ps, at 0.5% more area.
+export SYNTH_SCRIPT = $(CHE_FLOW)/synth.tcl
+
 # Floorplan
 # The outline is sized from the first full synthesis (30,494 um2 of cells and macros)
 # at 54% utilization, with the height 1.2 times the width, on the site grid.
@@ -68,9 +75,24 @@ export SETUP_SLACK_MARGIN = 0
 
 # Clock tree
 # Port budgets follow the built tree, so timing is repaired only after the SDC is read again.
+# The tree is built from large buffers, and its wires are estimated on M5.
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(CHE_FLOW)/pre_cts.tcl
 export POST_CTS_TCL = $(CHE_FLOW)/post_cts.tcl
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
 
 # Routing
+# Clocks are routed on M4 to M7.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M4
+export PRE_GLOBAL_ROUTE_TCL = $(CHE_FLOW)/pre_global_route.tcl
+
+# Repair runs in the hook above, on placement parasitics and with a cap on its passes.
+# The stock repair after global routing does not end on paths that are too deep.
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# The ASAP7 technology LEF has no antenna rules, so there is nothing to repair.
+export SKIP_ANTENNA_REPAIR = 1
+
+# Finishing

@@ -3,7 +3,8 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/3_3_place_gp.odb
+set stage [expr {[info exists ::env(DUMP_STAGE)] ? $::env(DUMP_STAGE) : "3_3_place_gp"}]
+read_db $::env(RESULTS_DIR)/$stage.odb
 read_sdc $::env(CHE_SDC)
 set block [ord::get_db_block]
 set units [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -35,7 +36,8 @@ set items {}
 foreach bterm [$block getBTerms] {
   set pins [$bterm getBPins]
   if {![llength $pins]} continue
-  lappend items "{\"name\": [quote [$bterm getName]], \"box\": [box_json [[lindex $pins 0] getBBox]]}"
+  set box [lindex [[lindex $pins 0] getBoxes] 0]
+  lappend items "{\"name\": [quote [$bterm getName]], \"layer\": [quote [[$box getTechLayer] getName]], \"box\": [box_json [[lindex $pins 0] getBBox]]}"
 }
 lappend lines "\"pins\": \[\n    [join $items ",\n    "]\n  \]"
 
@@ -61,7 +63,23 @@ foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
 lappend lines [format {"clock_sinks": %d, "sink_centroid": [%.3f, %.3f]} $count \
   [expr {$sum_x / max($count, 1) / $units}] [expr {$sum_y / max($count, 1) / $units}]]
 
-set out [open $::env(REPORTS_DIR)/floorplan.json w]
+# Cells and threshold voltages, without taps, fill and decap
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] eq "BLOCK"} continue
+  set name [$master getName]
+  if {[string match TAPCELL* $name] || [string match FILLER* $name] || [string match DECAP* $name]} continue
+  incr cells
+  if {[string match *_SL $name]} {
+    incr slvt
+  }
+}
+lappend lines [format {"stage": %s, "cells": %d, "slvt_cells": %d} [quote $stage] $cells $slvt]
+
+set file [expr {$stage eq "3_3_place_gp" ? "floorplan.json" : "${stage}_layout.json"}]
+set out [open $::env(REPORTS_DIR)/$file w]
 puts $out "{\n  [join $lines ",\n  "]\n}"
 close $out
-puts "dump: wrote $::env(REPORTS_DIR)/floorplan.json"
+puts "dump: wrote $::env(REPORTS_DIR)/$file"

@@ -15,11 +15,13 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath $(FL
   WORK_HOME=$(FLOW_BUILD) TAPS=$(TAPS) DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
-SYNTH_INPUTS := $(RTL_FILES)
+SYNTH_INPUTS := $(RTL_FILES) flow/synth.tcl
 FLOORPLAN_INPUTS := flow/che_func.sdc flow/setup.tcl flow/floorplan.tcl flow/post_floorplan.tcl flow/scan.tcl flow/pdn.tcl
 PLACE_INPUTS := flow/post_global_place.tcl flow/post_detail_place.tcl
+CTS_INPUTS := flow/pre_cts.tcl flow/post_cts.tcl
+ROUTE_INPUTS := flow/pre_global_route.tcl
 
-.PHONY: synth floorplan place ci-place ci-early ci-flow flow-report check-floorplan check-floorplan-bad early FORCE
+.PHONY: synth floorplan place cts grt route final gds check-final check-final-bad clock-report ci-place ci-early ci-flow flow-report check-floorplan check-floorplan-bad early FORCE
 
 # Rewrite a stage's input hash only when the content changes, so that a fresh
 # checkout with new file times reruns nothing. Each stage hashes the settings of
@@ -38,6 +40,12 @@ $(FLOW_STAMPS)/floorplan.hash: FORCE
 
 $(FLOW_STAMPS)/place.hash: FORCE
 	$(call content_hash,placement,$(PLACE_INPUTS),Clock tree)
+
+$(FLOW_STAMPS)/cts.hash: FORCE
+	$(call content_hash,clock tree,$(CTS_INPUTS),Routing)
+
+$(FLOW_STAMPS)/route.hash: FORCE
+	$(call content_hash,routing,$(ROUTE_INPUTS),Finishing)
 
 # Synthesis
 $(FLOW_STAMPS)/synth.done: $(FLOW_STAMPS)/synth.hash
@@ -71,6 +79,46 @@ $(FLOW_STAMPS)/place.done: $(FLOW_STAMPS)/global_place.done
 
 place: $(FLOW_STAMPS)/place.done
 
+# Clock tree, with the SRAM clock pins hung on the register tree
+$(FLOW_STAMPS)/cts.done: $(FLOW_STAMPS)/place.done $(FLOW_STAMPS)/cts.hash
+	@echo "flow: clock tree"
+	$(ORFS) do-cts
+	@touch $@
+
+cts: $(FLOW_STAMPS)/cts.done
+
+# Timing repair against the built tree, and global routing
+$(FLOW_STAMPS)/grt.done: $(FLOW_STAMPS)/cts.done $(FLOW_STAMPS)/route.hash
+	@echo "flow: global routing"
+	$(ORFS) do-5_1_grt
+	@touch $@
+
+grt: $(FLOW_STAMPS)/grt.done
+
+# Detailed routing and filler cells
+$(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/grt.done
+	@echo "flow: detailed routing"
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	@touch $@
+
+route: $(FLOW_STAMPS)/route.done
+
+# Metal fill, final database, netlist and reports
+$(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/route.done
+	@echo "flow: final database"
+	$(ORFS) do-finish
+	@touch $@
+
+final: $(FLOW_STAMPS)/final.done
+
+# Stream out the layout
+$(FLOW_STAMPS)/gds.done: $(FLOW_STAMPS)/final.done
+	@echo "flow: GDS"
+	$(ORFS) do-gds
+	@touch $@
+
+gds: $(FLOW_STAMPS)/gds.done
+
 # Continuous integration through global placement
 ci-place: $(FLOW_STAMPS)/global_place.done
 	@echo "flow: checking the globally placed design"
@@ -102,6 +150,27 @@ check-floorplan-bad: $(FLOW_STAMPS)/global_place.done
 	  --layout $(FLOW_REPORTS)/floorplan.json --chains $(FLOW_REPORTS)/scan_chains.txt; then \
 	  echo "flow: the floorplan check passed a bad configuration"; exit 1; \
 	else echo "flow: the floorplan check failed as expected"; fi
+
+# Floorplan, scan and size targets on the final layout
+check-final: $(FLOW_STAMPS)/final.done
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/dump_floorplan.tcl) RUN_LOG_NAME_STEM=dump_final DUMP_STAGE=6_final
+	$(PYTHON) scripts/check_floorplan.py --final --config flow/config.mk --layout $(FLOW_REPORTS)/6_final_layout.json \
+	  --chains $(FLOW_REPORTS)/scan_chains.txt
+
+# The same check on the final layout with SLVT cells, the cell count and a pin layer made wrong must fail
+check-final-bad: $(FLOW_STAMPS)/final.done
+	$(PYTHON) -c 'import json, sys; layout = json.load(open(sys.argv[1])); layout["slvt_cells"] = layout["cells"] // 2; \
+	  layout["cells"] = 120000; layout["pins"][0]["layer"] = "M2"; json.dump(layout, open(sys.argv[2], "w"))' \
+	  $(FLOW_REPORTS)/6_final_layout.json $(FLOW_BUILD)/6_final_layout_bad.json
+	@echo "flow: expecting the final check to fail on a layout with 50% SLVT, 120,000 cells and a pin on M2"
+	@if $(PYTHON) scripts/check_floorplan.py --final --config flow/config.mk --layout $(FLOW_BUILD)/6_final_layout_bad.json \
+	  --chains $(FLOW_REPORTS)/scan_chains.txt; then \
+	  echo "flow: the final check passed a bad layout"; exit 1; \
+	else echo "flow: the final check failed as expected"; fi
+
+# Clock tree insertion delay and port register skew at each corner
+clock-report: $(FLOW_STAMPS)/final.done
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/clock_report.tcl) RUN_LOG_NAME_STEM=clock_report
 
 # Sign-off's early checks on the placed design, and in CI on the globally placed one
 early: $(FLOW_STAMPS)/place.done

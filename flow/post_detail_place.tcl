@@ -9,6 +9,13 @@ global_connect
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 5 -max_passes 400 -verbose
 
+# Buffer the scan enable
+# The functional constraints hold scan_en at 0, so repair skips its 12,000 loads.
+# Lift the case analysis while the net is buffered for slew and capacitance.
+unset_case_analysis [get_ports scan_en]
+repair_design -verbose
+set_case_analysis 0 [get_ports scan_en]
+
 # Legalize the repaired cells
 detailed_placement
 check_placement -verbose

@@ -16,6 +16,10 @@ CHAIN_BALANCE = 0.02
 EAST_CHANNEL = 5.0
 ANGLE_REACH = 40.0
 CLOCK_REACH = 20.0
+PIN_LAYERS = {"west": "M4", "east": "M4", "south": "M5", "north": "M5"}
+SLVT_SHARE = 32.0
+CELL_CEILING = 100000
+PLANNED_CELLS = 50000
 
 failures = []
 
@@ -56,6 +60,7 @@ def main():
     parser.add_argument("--layout", required=True)
     parser.add_argument("--chains", required=True)
     parser.add_argument("--synth-stat")
+    parser.add_argument("--final", action="store_true", help="also check the cell count and threshold voltages")
     arguments = parser.parse_args()
     synth_stat = arguments.synth_stat or os.path.join(os.path.dirname(arguments.layout), "synth_stat.txt")
 
@@ -143,6 +148,9 @@ def main():
         names = [name for name in sides if name.startswith(prefix) and (prefix.endswith("_") or name == prefix)]
         wrong = [name for name in names if sides[name][0] != side]
         check(names and not wrong, f"{len(names)} {prefix}* pins on the {side} edge" + (f", not {wrong[:3]}" if wrong else ""))
+    wrong_layer = [pin["name"] for pin in layout["pins"] if pin.get("layer") != PIN_LAYERS[sides[pin["name"]][0]]]
+    check(not wrong_layer, "every pin on M4 (west, east) or M5 (south, north)"
+          + (f", not {wrong_layer[:3]}" if wrong_layer else ""))
     angle_low = min((sides[name][2] for name in sides if name.startswith("ang_")), default=0)
     check(core[3] - angle_low <= ANGLE_REACH, f"angle pins within {ANGLE_REACH} um of the north-east corner")
     if "clk" in sides:
@@ -168,6 +176,14 @@ def main():
               f"clk chains of {shortest} to {longest} flops, within {100 * CHAIN_BALANCE:.0f}%")
     ends = [chain["index"] for chain in chains if ".stage1" in chain["last"]]
     check(not ends, "no chain ends on a synchronizer's first stage" + (f" (chains {ends})" if ends else ""))
+
+    # Cells and threshold voltages of the final layout
+    if arguments.final:
+        cells = layout["cells"]
+        share = 100.0 * layout["slvt_cells"] / cells
+        check(share <= SLVT_SHARE, f"SLVT share {share:.1f}% of {cells} cells, at most {SLVT_SHARE:.0f}%")
+        check(cells <= CELL_CEILING, f"{cells} placed cells, {cells / PLANNED_CELLS:.2f} times the planned "
+              f"{PLANNED_CELLS}, at most {CELL_CEILING}")
 
     print(f"check_floorplan: {len(failures)} failures")
     return 1 if failures else 0

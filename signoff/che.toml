@@ -3,9 +3,14 @@
 include = "signoff/che.limits.toml"
 design = "design.json"
 
+# The layout stage can be set to an earlier database (-D layout=3_place) for
+# single checks while the flow runs. Sign-off reads the final one.
+[vars]
+layout = "6_final"
+
 [files]
 synth = "build/flow/results/asap7/che/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/che/base/6_final.odb"
+odb = "build/flow/results/asap7/che/base/$layout.odb"
 gds = "build/flow/results/asap7/che/base/6_final.gds"
 
 # Modes
@@ -54,3 +59,11 @@ name = ["*"]
 modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
+
+# Scan flops are swapped in and stitched by the flow, after synthesis. The RTL
+# holds the scan ports, with the outputs tied low.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by location in the flow"
