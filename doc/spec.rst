@@ -506,3 +506,68 @@ stage. In the RTL ``scan_out`` is tied low and ``scan_in`` is unread.
 Each unit, and each bank of correlator taps, has one clock gate
 (``che_clock_gate``, an ICGx1_ASAP7_75t_R), open while the unit works or is
 in reset.
+
+Floorplan
+---------
+
+The outline follows the data flow from the west edge to the north end of the
+east edge. The core is 216.918 x 260.28 um (height 1.2 times the width),
+sized from the first full synthesis at 54% utilization, with a 1.08 um ring
+to the die. Every macro is placed flush with a core edge, and every SRAM
+faces its pins into a channel of logic:
+
+.. list-table::
+   :header-rows: 1
+
+   * - macros
+     - place
+     - reason
+   * - four capture SRAMs (2048x39)
+     - west half, flush north, two back-to-back pairs with a 12 um west
+       channel and a 20 um middle channel
+     - the sample bus enters on the west edge beside them, and the replayed
+       word leaves through the middle channel to the correlator
+   * - four CIR SRAMs (256x32)
+     - flush south-east in a row, pairs facing 12 um channels
+     - the correlator's drain writes them and the tap selector and bin
+       transform read them, all in the south half
+   * - two matrix SRAMs (256x64)
+     - north-east, flush north, facing each other across a 14 um channel
+     - the Givens engine sits in and below that channel
+   * - angle buffer (64x64 register file)
+     - north-east corner, facing east into a 13 um channel
+     - the angle output flops sit at the north end of the east edge
+
+A 2 um soft keep-out along every SRAM pin edge leaves room for hold buffers at
+the pins. The sample bus uses M4 pins on the west edge, the angle bus M4 pins
+at the north end of the east edge, and the register port, clocks, resets and
+scan M5 pins on the south edge. ``clk`` is placed below the centroid of its
+sinks.
+
+Clock tree
+----------
+
+The tree is built from BUFx12f, BUFx8 and BUFx4f buffers, with clock wires
+estimated on M5 and routed on M4 to M7. The SRAM clock pins are taken off the
+tree while it is built and then joined to the nearest leaf of their own
+gated branch, so that the SRAMs are clocked with the registers around them
+rather than on a separate macro tree. ``flow/clock_report.tcl`` gives the
+insertion delay and the skew of the port registers at SS, TT and FF.
+
+Revision B
+----------
+
+Revision B is a script on revision A's routed database, with the clock tree
+frozen and at most 1,500 instances added, resized or moved. The sample bus
+gets 35% of the period from the west pins to the capture registers (65%
+input delay), and the angle bus leaves from the north edge with 55% output
+delay. Revision A's floorplan already serves those budgets: the placed
+database of each run reports the bus slack at B's budgets (``make
+flow-report``).
+
+RTL freeze
+----------
+
+The RTL is frozen as of commit f5bd366. From then on, an RTL change needs a
+reason from a report, a review finding or a failing test, named in its
+commit.
