@@ -47,7 +47,9 @@ proc port_registers {ports direction} {
   if {$direction eq "in"} {
     set paths [find_timing_paths -from $ports -path_delay max -group_path_count 100000 -endpoint_path_count 1]
   } else {
-    set paths [find_timing_paths -to $ports -path_delay max -group_path_count 100000 -endpoint_path_count 1]
+    # Take many paths an endpoint, because the reset mask starts the worst one at every output
+    set paths [find_timing_paths -to $ports -path_delay max -group_path_count 100000 -endpoint_path_count 64 \
+      -unique_paths_to_endpoint]
   }
   set pins {}
   foreach path $paths {

@@ -37,7 +37,7 @@ foreach bterm [$block getBTerms] {
   set pins [$bterm getBPins]
   if {![llength $pins]} continue
   set box [lindex [[lindex $pins 0] getBoxes] 0]
-  lappend items "{\"name\": [quote [$bterm getName]], \"layer\": [quote [[$box getTechLayer] getName]], \"box\": [box_json [[lindex $pins 0] getBBox]]}"
+  lappend items "{\"name\": [quote [$bterm getName]], \"use\": [quote [$bterm getSigType]], \"layer\": [quote [[$box getTechLayer] getName]], \"box\": [box_json [[lindex $pins 0] getBBox]]}"
 }
 lappend lines "\"pins\": \[\n    [join $items ",\n    "]\n  \]"
 

@@ -50,3 +50,55 @@ Four mappings of the same RTL, timed before placement at SS with ideal clocks:
 The last one is in ``flow/synth.tcl``. Its worst path before placement is an
 angle output port path. Every register-to-register path has more than +150 ps.
 The utilization of the outline stays within 54 +/- 1% (54.9%).
+
+Placement
+---------
+
+``make place`` and ``make flow-report`` on that netlist, at SS with ideal
+clocks:
+
+.. code-block:: text
+
+   setup WNS 15.9 ps, TNS 0.0 ps (slow)
+   hold WNS -12.0 ps, TNS -1215.1 ps (fast)
+   cells 101690 (scan flops 14264, clock gates 11), taps and endcaps 7922
+   SLVT share 8.2%
+   cell area 15293 um2, macro area 16591 um2, utilization 56.5%
+        15.9 ps  depth 17  u_givens.u_seq.u_cordic.y0[1][125]$_DFF_P_/QN -> u_givens.u_seq.u_cordic.y1[14][20]$_DFF_P_/D
+        28.6 ps  depth 11  u_givens.u_seq.g_lane[0].u_lane.issued[1]$_DFF_P_/QN -> u_givens.u_seq.issue_y0[5]$_DFF_P_/D
+   revision B: sample bus at 65%: worst slack 31.4 ps, smp_data[124] -> u_capture.sample_q[124]$_SDFF_PP0_/D
+   revision B: angle bus at 55%, north edge: worst slack 180.9 ps, u_angle_out.ang_data[15]$_SDFFE_PP0P_/QN -> ang_data[15]
+   revision B: angle ready at 45%, north edge: worst slack 31.3 ps, ang_ready -> u_angle_out.ang_data[29]$_SDFFE_PP0P_/D
+
+The setup repair of the detailed placement hook found no violation. The
+detailed placement hook also buffered ``scan_en`` (1,279 buffers on one net).
+
+.. image:: img/place-06.png
+   :width: 400
+
+Clock tree and global routing
+-----------------------------
+
+The twelve SRAM clock pins were joined to leaves 12 to 83 um from their
+drivers. With placement parasitics (``reports/06-clock-cts.txt``):
+
+.. code-block:: text
+
+   group              clock    corner     pins    min_ps   mean_ps    max_ps  skew_ps
+   all registers      clk      slow      14154     374.3     489.8     673.0    298.8
+   sample inputs      clk      slow        145     405.9     491.8     510.1    104.2
+   angle outputs      clk      slow         65     480.0     482.2     491.7     11.7
+   register inputs    ctl_clk  slow         29     107.0     110.3     114.0      7.0
+
+Against the built tree, setup was -291.7 ps on the frame control's clock gate
+enable and hold -152.7 ps at the CIR SRAM inputs. The global route hook's
+repair left setup at +0.8 ps and hold at -31.9 ps, on the sample input
+register ``u_capture.sample_q[17]`` (``RSZ-0064``, 550.9 ps TNS). Global
+routing had no overflow (``reports/06-congestion.txt``):
+
+.. code-block:: text
+
+   M2             1035156        285330           27.56%             0 /  0 /  0
+   M3             1408338        392771           27.89%             0 /  0 /  0
+   Total          6621400        889992           13.44%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 693310 um

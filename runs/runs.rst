@@ -3,8 +3,8 @@ Runs
 
 One row per flow run that decided something. Slack is at SS for setup and at
 FF for hold, with ideal clocks before the clock tree. Area is the standard
-cell area without the 16,591 um2 of macros. No run has reached routing yet,
-so overflow and DRC counts are not measured.
+cell area without the 16,591 um2 of macros. Overflow is global routing's,
+and the DRC count is the detailed router's.
 
 .. list-table::
    :header-rows: 1
@@ -64,8 +64,32 @@ so overflow and DRC counts are not measured.
      - 112,957
      - 15,303
      - `04-placed-repair.rst`_
+   * - 05
+     - run 04's placement (commit 2e1ee35)
+     - global routing (scratch folder)
+     - -115.3
+     - 
+     - +10.0 (built tree)
+     - 0
+     - not run
+     - 
+     - 
+     - `05-clock-tree-trial.rst`_
+   * - 06
+     - commit f5bd366, shorter ABC script
+     - detailed placement, clock tree, global routing
+     - +15.9 (placed), +0.8 (tree)
+     - 0
+     - -12.0 (placed, ideal), -31.9 (tree)
+     - 0
+     - 
+     - 101,690 (placed)
+     - 15,293 (placed)
+     - `06-synthesis-script.rst`_
 
 .. _01-first-synthesis.rst: 01-first-synthesis.rst
 .. _02-first-placement.rst: 02-first-placement.rst
 .. _03-reset-fanout.rst: 03-reset-fanout.rst
 .. _04-placed-repair.rst: 04-placed-repair.rst
+.. _05-clock-tree-trial.rst: 05-clock-tree-trial.rst
+.. _06-synthesis-script.rst: 06-synthesis-script.rst

@@ -148,9 +148,14 @@ def main():
         names = [name for name in sides if name.startswith(prefix) and (prefix.endswith("_") or name == prefix)]
         wrong = [name for name in names if sides[name][0] != side]
         check(names and not wrong, f"{len(names)} {prefix}* pins on the {side} edge" + (f", not {wrong[:3]}" if wrong else ""))
-    wrong_layer = [pin["name"] for pin in layout["pins"] if pin.get("layer") != PIN_LAYERS[sides[pin["name"]][0]]]
-    check(not wrong_layer, "every pin on M4 (west, east) or M5 (south, north)"
+    supply = [pin for pin in layout["pins"] if pin.get("use") in ("POWER", "GROUND")]
+    signal = [pin for pin in layout["pins"] if pin not in supply]
+    wrong_layer = [pin["name"] for pin in signal if pin.get("layer") != PIN_LAYERS[sides[pin["name"]][0]]]
+    check(signal and not wrong_layer, f"{len(signal)} signal pins on M4 (west, east) or M5 (south, north)"
           + (f", not {wrong_layer[:3]}" if wrong_layer else ""))
+    wrong_supply = [pin["name"] for pin in supply if pin.get("layer") != "M7"]
+    check(supply and not wrong_supply, f"{len(supply)} supply pins on the M7 straps"
+          + (f", not {wrong_supply}" if wrong_supply else ""))
     angle_low = min((sides[name][2] for name in sides if name.startswith("ang_")), default=0)
     check(core[3] - angle_low <= ANGLE_REACH, f"angle pins within {ANGLE_REACH} um of the north-east corner")
     if "clk" in sides:
