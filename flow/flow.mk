@@ -161,9 +161,9 @@ check-final: $(FLOW_STAMPS)/final.done
 check-final-bad: $(FLOW_STAMPS)/final.done
 	$(PYTHON) -c 'import json, sys; layout = json.load(open(sys.argv[1])); layout["slvt_cells"] = layout["cells"] // 2; \
 	  layout["cells"] = 120000; layout["pins"][0]["layer"] = "M2"; json.dump(layout, open(sys.argv[2], "w"))' \
-	  $(FLOW_REPORTS)/6_final_layout.json $(FLOW_BUILD)/6_final_layout_bad.json
+	  $(FLOW_REPORTS)/6_final_layout.json $(FLOW_REPORTS)/6_final_layout_bad.json
 	@echo "flow: expecting the final check to fail on a layout with 50% SLVT, 120,000 cells and a pin on M2"
-	@if $(PYTHON) scripts/check_floorplan.py --final --config flow/config.mk --layout $(FLOW_BUILD)/6_final_layout_bad.json \
+	@if $(PYTHON) scripts/check_floorplan.py --final --config flow/config.mk --layout $(FLOW_REPORTS)/6_final_layout_bad.json \
 	  --chains $(FLOW_REPORTS)/scan_chains.txt; then \
 	  echo "flow: the final check passed a bad layout"; exit 1; \
 	else echo "flow: the final check failed as expected"; fi

@@ -102,3 +102,32 @@ routing had no overflow (``reports/06-congestion.txt``):
    M3             1408338        392771           27.89%             0 /  0 /  0
    Total          6621400        889992           13.44%             0 /  0 /  0
    [INFO GRT-0018] Total wirelength: 693310 um
+
+Detailed routing and GDS
+------------------------
+
+Detailed routing on M2 to M7 with 14 threads took 70 minutes (peak 39.6 GB)
+and ended clean after seven iterations:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 25461.
+   [INFO DRT-0199]   Number of violations = 3044.
+   [INFO DRT-0199]   Number of violations = 1983.
+   [INFO DRT-0199]   Number of violations = 33.
+   [INFO DRT-0199]   Number of violations = 1.
+   [INFO DRT-0199]   Number of violations = 1.
+   [INFO DRT-0199]   Number of violations = 0.
+   Total wire length = 515629 um.
+   Total number of vias = 1051073.
+
+Fill, extraction and the GDS followed (``make gds``). The SRAM and register
+file macros have no GDS in the kit, so the merge leaves them as LEF outlines
+(``GDS_ALLOW_EMPTY``). The flow's own drop analysis at SS reads a worst VDD
+drop of 33.6 mV, in the Givens engine's area (``img/ir-drop-06.png``).
+
+.. image:: img/routed-06.png
+   :width: 400
+
+.. image:: img/congestion-06.png
+   :width: 400

@@ -129,7 +129,7 @@ class Netlist:
         return self.cells[name][0]
 
     def endpoints(self, net, parity=0, seen=None):
-        """Scan inputs and ports reached from a net through buffers and inverters"""
+        """Scan inputs and ports reached from a net through buffers, hold buffers and inverters"""
         seen = set() if seen is None else seen
         if net in seen:
             return []
@@ -139,7 +139,7 @@ class Netlist:
             kind = self.kind(cell)
             if kind.startswith("SDFH") and pin == "SI":
                 found.append(("flop", cell, parity))
-            elif pin == "A" and (kind.startswith("BUF") or kind.startswith("INV")):
+            elif pin == "A" and kind.startswith(("BUF", "HB", "INV")):
                 output = self.cells[cell][1].get("Y")
                 if output:
                     found += self.endpoints(output, parity ^ kind.startswith("INV"), seen)
@@ -201,7 +201,7 @@ def trace(arguments):
             kind = netlist.kind(cell)
             if pin == "SE":
                 enabled.add(cell)
-            elif pin == "A" and kind.startswith("BUF"):
+            elif pin == "A" and kind.startswith(("BUF", "HB")):
                 stack.append(netlist.cells[cell][1].get("Y", ""))
     gates = {name for name, (kind, _) in netlist.cells.items() if kind.startswith("ICG")}
     missing = sorted((flops | gates) - enabled)
