@@ -131,3 +131,71 @@ drop of 33.6 mV, in the Givens engine's area (``img/ir-drop-06.png``).
 
 .. image:: img/congestion-06.png
    :width: 400
+
+Sign-off
+--------
+
+``make signoff`` ran ``signoff run signoff/che.toml --record`` on this layout
+with 14 cores, in 2,241 s (``reports/06-signoff.txt``). It failed four checks
+and passed 24, among them routing (no router violation), DRC (0), LVS,
+equivalence with the synthesized netlist, the RTL proof, IR drop and power:
+
+.. code-block:: text
+
+   FAIL  electrical   12 of 13 items passed
+           fail port_buffers: 17 ports meet logic with no buffer or pad between: scan_in[13], scan_in[16], scan_out[0], ...
+   FAIL  slack        31 of 36 items passed
+           fail setup/func/SS: -0.064972 ns, smp_data[68] to u_capture.sample_q[68]$_SDFF_PP0_/D; 149 of 29120 endpoints miss
+           fail hold/func/SS: -0.007901 ns, u_capture.sample_q[69]$_SDFF_PP0_/QN to u_capture.port_wdata[1][26]$_SDFF_PP0_/SI; 11 endpoints
+           fail hold/func/FF: -0.004605 ns, u_givens.u_seq.ang_wr_angles[44]$_DFF_P_/QN to u_angle_out.u_buffer.u_macro/wdata_in[44]; 8 endpoints
+   FAIL  gatesim      4 of 24 items passed
+   FAIL  clocks       13 of 16 items passed
+           fail port_skew/func/SS/clk: 0.062929 ns (at most 0.0426), u_rst_sync.stage1$_DFF_P_/CLK at 0.3403, mean 0.4033
+           fail slew/func/TT: 239.99 ps (at most 60), u_angle_out.frame_clear$_DFF_P_/CLK; 60 of 14264 pins over
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack, func, SS / TT / FF (ps)
+     - -65.0 / +102.6 / +197.0
+   * - hold slack, func, SS / TT / FF (ps)
+     - -7.9 / +1.1 / -4.6
+   * - setup slack, shift, SS (ps)
+     - +335.9
+   * - clock latency and skew at SS (ps)
+     - 403.3 and 140.0
+   * - power on the workload (mW)
+     - 83.0, of which 58.6 in the SRAMs' Liberty and stated figures
+   * - static IR drop
+     - 10.9 mV, 1.55%
+   * - placed cells, utilization
+     - 105,406, 57.4%
+   * - router violations, DRC violations
+     - 0, 0
+
+The setup miss is on the sample bus only (``reports/06-setup-ss.txt``). Each
+input carries two HB4 hold buffers (221 ps), which the global route hook's
+hold repair added when the placement estimate clocked the sample registers
+after the mean arrival that the input budget counts from. The extracted tree
+clocks them 78 ps before that mean at SS, so the input path now misses setup.
+The hold misses are 4.6 to 7.9 ps on 19 endpoints (``reports/06-hold-ff.txt``).
+The scan ports were stitched after the flow buffered the ports, so 17 of them
+have no port buffer. Each of these stands in ``signoff/pending`` and is for
+an ECO stage on this routed database.
+
+The gatesim failures were the bench's: from a random start state a word left
+in the second cycle of the power-up reset, before the core is in reset, and
+the bench counted it as frame 0's first word. With the bench fixed (commit
+fc4d05d), ``signoff run --only gatesim`` passed 24 of 24 items in 513 s on the
+same netlists.
+
+The project's own checks, run by ``make signoff`` after the command: the scan
+flush passes all 17 chains (16 of 883 to 884 flops, one of 121); the
+four-state reset check passes; the final layout check passes every target but
+the cell count (105,406 placed, over the 100,000 ceiling), and fails as it
+must on a bad layout.
+
+Not run: a rebuild from a clean checkout through ``make signoff`` (the stages
+came from the build folder of this run), and revision B.

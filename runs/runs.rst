@@ -2,7 +2,8 @@ Runs
 ====
 
 One row per flow run that decided something. Slack is at SS for setup and at
-FF for hold, with ideal clocks before the clock tree. Area is the standard
+FF for hold, with ideal clocks before the clock tree, and sign-off's figures
+(extracted, at SS, TT and FF) after routing. Area is the standard
 cell area without the 16,591 um2 of macros. Overflow is global routing's,
 and the DRC count is the detailed router's.
 
@@ -77,14 +78,14 @@ and the DRC count is the detailed router's.
      - `05-clock-tree-trial.rst`_
    * - 06
      - commit f5bd366, shorter ABC script
-     - detailed placement, clock tree, global routing
-     - +15.9 (placed), +0.8 (tree)
+     - GDS and full sign-off
+     - +15.9 placed; -65.0 signed off (sample bus)
+     - 0 placed; -2,802 signed off
+     - -12.0 placed (ideal); -7.9 SS, -4.6 FF signed off
      - 0
-     - -12.0 (placed, ideal), -31.9 (tree)
      - 0
-     - 
-     - 101,690 (placed)
-     - 15,293 (placed)
+     - 101,690 placed; 105,406 final
+     - 15,293 placed; 15,601 final
      - `06-synthesis-script.rst`_
 
 .. _01-first-synthesis.rst: 01-first-synthesis.rst

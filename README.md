@@ -11,56 +11,69 @@ angles per bin on a 64-bit valid/ready bus. It is one flat block in ASAP7 at
 [doc/interface.rst](doc/interface.rst), and the review of the plan is in
 [doc/design_review.rst](doc/design_review.rst).
 
-![layout](runs/img/place-06.png)
+![routed layout](runs/img/routed-06.png)
 
-Revision A is placed, clock-tree built and routed in run 06 (RTL of commit
-f5bd366, frozen). It is not signed off: the full `signoff run` and the misses
-that it lists are in the sign-off section below. Revision B is not built yet.
+Revision A is routed, with a GDS, and has had its first full sign-off run
+(run 06, RTL of commit f5bd366, frozen). It is not signed off: the run failed
+on the sample bus's setup, on 19 hold endpoints of 5 to 8 ps, on clock slew
+and port skew, and on the scan ports' buffers. Each miss stands in
+`signoff/pending` with its figure. Revision B is not built yet.
 
 ## Targets and results
 
-Placed figures come from run 06 ([runs/06-synthesis-script.rst](runs/06-synthesis-script.rst)),
-at SS for setup and FF for hold, with placement parasitics. Function figures
-come from `make bench-mutants` and the unit tests on the RTL of commit f5bd366.
+All figures come from run 06 ([runs/06-synthesis-script.rst](runs/06-synthesis-script.rst))
+on the RTL of commit f5bd366 and the flow of commit abe3a1a. Placed figures
+are at SS for setup and FF for hold with placement parasitics; signed-off
+figures are `signoff run signoff/che.toml` on the routed, extracted layout
+(`runs/signoff.csv`).
 
 | target | goal | measured | run | status |
 |---|---|---|---|---|
 | core clock at SS, placed | 852 ps, worst slack no worse than -43 ps at placement | +15.9 ps WNS, 0 TNS | 06 | met |
-| hold at FF, placed, ideal clocks | 0 ps | -12.0 ps before the tree; -31.9 ps after it, on `u_capture.sample_q[17]` | 06 | open |
+| setup, signed off, func SS / TT / FF | slack >= 0 | -65.0 / +102.6 / +197.0 ps; the miss is the sample bus only (149 endpoints) | 06 | open |
+| hold, signed off, func SS / TT / FF | slack >= 0 | -7.9 / +1.1 / -4.6 ps (19 endpoints) | 06 | open |
+| clock slew at TT | at most 60 ps | 240 ps at 60 of 14,264 clock pins | 06 | open |
+| port register skew | within 5% of the period of the mean arrival | 62.9 ps at `u_rst_sync.stage1` | 06 | open |
 | latency, last CEF chip to last angle word | 70,000 cycles | 61,396 cycles (model's budget 61,391) | bench `test=workload` | met |
-| placed cells | about 50,000, at most 100,000 | 101,690 at `TAPS` = 48 | 06 | open |
-| synthesized cells | at most 150,000 (1.5 x 100,000) | 106,622 | 06 | met |
-| starting utilization | 54% +- 1 | 54.9% of the core from synthesis | 06 | met |
+| placed cells | about 50,000, at most 100,000 | 105,406 at `TAPS` = 48 (97,287 logic cells) | 06 | open |
+| synthesized cells | at most 150,000 (1.5 x 100,000) | 106,611 | 06 | met |
+| starting utilization | 54% +- 1 | 54.9% of the core from synthesis; 57.4% final | 06 | met |
 | outline height / width | 1.2 | 1.1999 (216.92 x 260.28 um) | floorplan check | met |
-| SLVT share | at most 32% of cells | 8.2% | 06 | met |
-| sample bus, A (50%) / B (65%) | slack >= 0 | >= +15.9 / +31.4 ps | 06 | met at placement |
-| angle bus, B north 55% | slack >= 0 | +180.9 ps | 06 | met at placement |
-| `ang_ready`, B north 45% | slack >= 0 | +31.3 ps | 06 | met at placement |
-| scan chains | 16 clk within 2%, 1 ctl_clk | 16 of 884 to 885 flops, 1 of 121 | 06 | met |
-| global routing | no overflow | 0 overflow, 13.4% of resources | 06 | met |
-| bench | every run passes | 12 of 12 runs, 16 of 16 items | `make bench` | met |
-| mutants | 26 of 30, 14 of 20 | 30 of 30, 16 of 20 | `make bench-mutants` | met |
-| coverage | 90% lines and branches | 99.2% lines, 98.1% branches | `make bench-mutants` | met |
+| SLVT share | at most 32% of cells | 8.1% | 06 | met |
+| sample bus, B (65%) | slack >= 0 | +31.4 ps at placement | 06 | met at placement |
+| angle bus and `ang_ready`, B north | slack >= 0 | +180.9 / +31.3 ps at placement | 06 | met at placement |
+| scan chains | 16 clk within 2%, 1 ctl_clk, flushed | 16 of 883 to 884 flops, 1 of 121; the flush passes on all 17 | 06 | met |
+| signals on M1 to M7 | M7 top | routed on M2 to M7, 0 router violations | 06 | met |
+| DRC, LVS | clean | 0 DRC violations; LVS passes (SRAMs as LEF black boxes) | 06 | met |
+| static IR drop | 3% per rail | 1.55% (10.9 mV) at 83.0 mW | 06 | met |
+| bench, gatesim | every run passes | 12 of 12 runs; gatesim 24 of 24 after the bench fix of commit fc4d05d | 06 | met |
+| mutants | 26 of 30, 14 of 20 | 30 of 30, 16 of 20 | 06 | met |
+| coverage | 90% lines and branches | 99.2% lines, 98.1% branches | 06 | met |
+| sign-off | SIGNOFF PASS | 24 checks passed; slack, clocks, electrical open; gatesim passed on its own rerun | 06 | open |
 
 ## Status
 
 Closed: the specification, interface and review documents, the bit-exact
 model and its vectors, the full-size RTL with every fix of the design review,
 the top-level testbench with coverage and mutants in CI, the constraints for
-`func` and `shift`, and the flow from synthesis to GDS with scripted
-floorplan, pins, power grid, scan, clock tree and routing stages. The RTL is
-frozen as of commit f5bd366 (see the specification's RTL freeze section).
+`func` and `shift`, the flow from synthesis to GDS with scripted floorplan,
+pins, power grid, scan, clock tree and routing stages, `make signoff` with the
+project's own checks, and the first full sign-off run. The RTL is frozen as
+of commit f5bd366 (see the specification's RTL freeze section).
 
 Open, with their causes:
 
-* The block is about 101,700 placed cells against the planned 50,000, and
+* The sample bus misses setup at SS by 65 ps: the global route hook's hold
+  repair added two HB4 buffers to each input while the placement estimate
+  clocked the sample registers late, and the extracted tree clocks them early.
+  The hold misses of 5 to 8 ps, the scan ports' missing buffers, the clock
+  slew at 60 pins and the reset synchronizer's early clock are for an ECO
+  stage on the routed database.
+* The block is about 105,400 placed cells against the planned 50,000, and
   over the 100,000 ceiling. `TAPS` is at its smallest accepted value, 48.
   The Givens engine is about 45% of the logic and the correlator about 24%.
-* Hold after the clock tree misses by 31.9 ps at FF on the sample input
-  registers (`RSZ-0064`): their input paths are short, and their clocks
-  arrive after the mean arrival that the input budgets count from. The same
-  registers' clocks spread from 84 ps before to 20 ps after that mean at SS,
-  wider than the 5% of the period that sign-off allows at a port.
+* `make signoff` has not been run from a clean checkout: the run of record
+  used the stages already built in the build folder.
 * Four control mutants survive (`che_capture` `rp_valid` reset value,
   `che_dot_product` `cross_phase` reset value and `shift_lane` load,
   `che_regs` `cfg_ack_toggle`). Reading the RTL shows no change at the ports;
