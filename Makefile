@@ -5,7 +5,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 BUILD := build
 
-.PHONY: all model model-check unit-tests bench bench-mutants ci
+.PHONY: all model model-check unit-tests xcheck-bad bench bench-mutants ci
 
 all: bench
 
@@ -29,6 +29,20 @@ unit-tests:
 	bash tests/unit/run_givens.sh
 	bash tests/unit/run_regs.sh
 	bash scripts/reset_xcheck.sh
+	$(MAKE) --no-print-directory xcheck-bad
+
+# The four-state check on a copy of the RTL whose ang_valid has no reset must fail
+xcheck-bad:
+	rm -rf $(BUILD)/xcheck_bad
+	mkdir -p $(BUILD)/xcheck_bad
+	cp rtl/*.sv $(BUILD)/xcheck_bad/
+	sed -i "s/ang_valid <= 1'b0;/ang_valid <= ang_valid;/" $(BUILD)/xcheck_bad/che_angle_out.sv
+	@if cmp -s rtl/che_angle_out.sv $(BUILD)/xcheck_bad/che_angle_out.sv; then \
+	  echo "xcheck: the bad copy was not made"; exit 1; fi
+	@echo "xcheck: expecting the four-state check to fail with ang_valid left unreset"
+	@if RTL_DIR=$(abspath $(BUILD)/xcheck_bad) sh scripts/reset_xcheck.sh; then \
+	  echo "xcheck: the four-state check passed a bad copy"; exit 1; \
+	else echo "xcheck: the four-state check failed as expected"; fi
 
 # Function checks on the RTL
 bench:
