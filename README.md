@@ -89,10 +89,15 @@ bash .ci/run
 
 `.ci/run` checks the tools and runs `make ci`, which regenerates the model's
 vectors and compares them with `tests/cases`, runs the unit testbenches, the
-four-state reset check, `signoff run signoff/che.toml --only
+four-state reset check (and the same check on a copy of the RTL with one
+reset removed, which must fail), `signoff run signoff/che.toml --only
 lock,design,bench,coverage,mutants`, the flow through global placement with its
 checks, the floorplan and scan target check (and the same check on a bad
 input, which must fail), and `signoff run --early` on the placed database.
+
+On a clean clone of commit fc4d05d, `bash .ci/run` passed in 23.5 minutes
+with an empty HOME, over the 20-minute aim, mostly synthesis, global placement
+and the mutants.
 
 Other targets:
 
