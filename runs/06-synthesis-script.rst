@@ -191,6 +191,11 @@ the bench counted it as frame 0's first word. With the bench fixed (commit
 fc4d05d), ``signoff run --only gatesim`` passed 24 of 24 items in 513 s on the
 same netlists.
 
+After the bench fix and with ``signoff/pending`` in place, a second full run
+(``signoff run signoff/che.toml -j 14 --record`` at commit 0804b08) ended ``SIGNOFF OPEN``: 25 checks pass, gatesim among them (24 of 24),
+and slack, clocks and electrical are open with the same figures, each on a
+pending row (``reports/06-signoff.txt``, ``signoff.csv``).
+
 The project's own checks, run by ``make signoff`` after the command: the scan
 flush passes all 17 chains (16 of 883 to 884 flops, one of 121); the
 four-state reset check passes; the final layout check passes every target but
