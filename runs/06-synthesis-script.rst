@@ -202,5 +202,10 @@ four-state reset check passes; the final layout check passes every target but
 the cell count (105,406 placed, over the 100,000 ceiling), and fails as it
 must on a bad layout.
 
+The hold buffers are HB4xp67 cells, although the flow's dont-use list bars
+``*xp*`` cells. The global route hook repairs before ``global_route.tcl``
+applies that list, which is the likely cause. It was not confirmed, and the
+router and the DRC deck found nothing wrong with these cells.
+
 Not run: a rebuild from a clean checkout through ``make signoff`` (the stages
 came from the build folder of this run), and revision B.
