@@ -20,8 +20,14 @@ FLOORPLAN_INPUTS := flow/che_func.sdc flow/setup.tcl flow/floorplan.tcl flow/pos
 PLACE_INPUTS := flow/post_global_place.tcl flow/post_detail_place.tcl
 CTS_INPUTS := flow/pre_cts.tcl flow/post_cts.tcl
 ROUTE_INPUTS := flow/pre_global_route.tcl
+ECO_INPUTS := flow/eco_common.tcl flow/eco.tcl flow/eco_route.tcl
 
-.PHONY: synth floorplan place cts grt route final gds check-final check-final-bad clock-report ci-place ci-early ci-flow flow-report check-floorplan check-floorplan-bad early FORCE
+# The ECO stage writes the flow variant eco, the layout of record.
+ECO_RESULTS := $(FLOW_BUILD)/results/asap7/che/eco
+FINAL_RESULTS := $(ECO_RESULTS)
+FINAL_REPORTS := $(FLOW_BUILD)/reports/asap7/che/eco
+
+.PHONY: synth floorplan place cts grt route final gds eco check-final check-final-bad clock-report ci-place ci-early ci-flow flow-report check-floorplan check-floorplan-bad early FORCE
 
 # Rewrite a stage's input hash only when the content changes, so that a fresh
 # checkout with new file times reruns nothing. Each stage hashes the settings of
@@ -46,6 +52,9 @@ $(FLOW_STAMPS)/cts.hash: FORCE
 
 $(FLOW_STAMPS)/route.hash: FORCE
 	$(call content_hash,routing,$(ROUTE_INPUTS),Finishing)
+
+$(FLOW_STAMPS)/eco.hash: FORCE
+	$(call content_hash,ECO,$(ECO_INPUTS),End)
 
 # Synthesis
 $(FLOW_STAMPS)/synth.done: $(FLOW_STAMPS)/synth.hash
@@ -111,10 +120,26 @@ $(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/route.done
 
 final: $(FLOW_STAMPS)/final.done
 
-# Stream out the layout
-$(FLOW_STAMPS)/gds.done: $(FLOW_STAMPS)/final.done
+# ECO on the routed database (flow/eco.tcl): port buffers, clock-pin slew, the
+# sample inputs' hold buffers, port register skew, setup and hold; detailed
+# routing in a session of its own (flow/eco_route.tcl); then extraction and
+# reports of the new layout, in the flow variant eco
+$(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/final.done $(FLOW_STAMPS)/eco.hash
+	@echo "flow: ECO"
+	rm -rf $(ECO_RESULTS)
+	ECO_INPUT=$(FLOW_RESULTS)/6_final.odb ECO_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	  $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=eco
+	ECO_SDC=$(FLOW_RESULTS)/6_final.sdc \
+	  $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/eco_route.tcl) RUN_LOG_NAME_STEM=eco_route
+	$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report
+	@touch $@
+
+eco: $(FLOW_STAMPS)/eco.done
+
+# Stream out the layout of record
+$(FLOW_STAMPS)/gds.done: $(FLOW_STAMPS)/eco.done
 	@echo "flow: GDS"
-	$(ORFS) do-gds
+	$(ORFS) FLOW_VARIANT=eco do-gds
 	@touch $@
 
 gds: $(FLOW_STAMPS)/gds.done
@@ -151,26 +176,26 @@ check-floorplan-bad: $(FLOW_STAMPS)/global_place.done
 	  echo "flow: the floorplan check passed a bad configuration"; exit 1; \
 	else echo "flow: the floorplan check failed as expected"; fi
 
-# Floorplan, scan and size targets on the final layout
-check-final: $(FLOW_STAMPS)/final.done
-	$(ORFS) run RUN_SCRIPT=$(abspath flow/dump_floorplan.tcl) RUN_LOG_NAME_STEM=dump_final DUMP_STAGE=6_final
-	$(PYTHON) scripts/check_floorplan.py --final --config flow/config.mk --layout $(FLOW_REPORTS)/6_final_layout.json \
+# Floorplan, scan and size targets on the final layout (the ECO stage's)
+check-final: $(FLOW_STAMPS)/gds.done
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/dump_floorplan.tcl) RUN_LOG_NAME_STEM=dump_final DUMP_STAGE=6_final
+	$(PYTHON) scripts/check_floorplan.py --final --config flow/config.mk --layout $(FINAL_REPORTS)/6_final_layout.json \
 	  --chains $(FLOW_REPORTS)/scan_chains.txt
 
 # The same check on the final layout with SLVT cells, the cell count and a pin layer made wrong must fail
-check-final-bad: $(FLOW_STAMPS)/final.done
+check-final-bad: check-final
 	$(PYTHON) -c 'import json, sys; layout = json.load(open(sys.argv[1])); layout["slvt_cells"] = layout["cells"] // 2; \
 	  layout["cells"] = 120000; layout["pins"][0]["layer"] = "M2"; json.dump(layout, open(sys.argv[2], "w"))' \
-	  $(FLOW_REPORTS)/6_final_layout.json $(FLOW_REPORTS)/6_final_layout_bad.json
+	  $(FINAL_REPORTS)/6_final_layout.json $(FINAL_REPORTS)/6_final_layout_bad.json
 	@echo "flow: expecting the final check to fail on a layout with 50% SLVT, 120,000 cells and a pin on M2"
-	@if $(PYTHON) scripts/check_floorplan.py --final --config flow/config.mk --layout $(FLOW_REPORTS)/6_final_layout_bad.json \
+	@if $(PYTHON) scripts/check_floorplan.py --final --config flow/config.mk --layout $(FINAL_REPORTS)/6_final_layout_bad.json \
 	  --chains $(FLOW_REPORTS)/scan_chains.txt; then \
 	  echo "flow: the final check passed a bad layout"; exit 1; \
 	else echo "flow: the final check failed as expected"; fi
 
-# Clock tree insertion delay and port register skew at each corner
-clock-report: $(FLOW_STAMPS)/final.done
-	$(ORFS) run RUN_SCRIPT=$(abspath flow/clock_report.tcl) RUN_LOG_NAME_STEM=clock_report
+# Clock tree insertion delay and port register skew at each corner, on the final layout
+clock-report: $(FLOW_STAMPS)/gds.done
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/clock_report.tcl) RUN_LOG_NAME_STEM=clock_report
 
 # Sign-off's early checks on the placed design, and in CI on the globally placed one
 early: $(FLOW_STAMPS)/place.done

@@ -8,8 +8,8 @@ SCAN_CHAINS ?= $(FLOW_REPORTS)/scan_chains.txt
 scan-flush: $(FLOW_STAMPS)/place.done
 	sh scripts/scan_flush.sh $(SCAN_NETLIST) $(SCAN_CHAINS)
 
-scan-flush-final: $(FLOW_STAMPS)/final.done
-	sh scripts/scan_flush.sh $(FLOW_RESULTS)/6_final.odb $(SCAN_CHAINS)
+scan-flush-final: $(FLOW_STAMPS)/gds.done
+	sh scripts/scan_flush.sh $(FINAL_RESULTS)/6_final.odb $(SCAN_CHAINS)
 
 # A chain list with one wrong length, and a netlist with one chain cut, must both fail
 # The bad chain list is the flow's own with chain 9 one flop shorter.

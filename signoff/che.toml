@@ -3,15 +3,16 @@
 include = "signoff/che.limits.toml"
 design = "design.json"
 
-# The layout stage can be set to an earlier database (-D layout=3_place) for
-# single checks while the flow runs. Sign-off reads the final one.
+# The layout can be set to an earlier database (-D layout=base/3_place) for
+# single checks while the flow runs. Sign-off reads the final one: the ECO
+# stage's (flow variant eco).
 [vars]
-layout = "6_final"
+layout = "eco/6_final"
 
 [files]
 synth = "build/flow/results/asap7/che/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/che/base/$layout.odb"
-gds = "build/flow/results/asap7/che/base/6_final.gds"
+odb = "build/flow/results/asap7/che/$layout.odb"
+gds = "build/flow/results/asap7/che/eco/6_final.gds"
 
 # Modes
 [[mode]]

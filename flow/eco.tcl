@@ -1,0 +1,258 @@
+# ECO on the routed database: port buffers, clock-pin slew, sample input hold
+# buffers, port register skew, setup and hold
+#
+# Each fix answers a miss of the first full sign-off (run 06):
+# - electrical port_buffers: 17 scan ports met a flop or a hold buffer with no
+#   port buffer, because the chains are stitched after the flow buffers the ports;
+# - clocks slew at TT: 60 clock pins over 60 ps, on clock nets whose sinks
+#   lie far apart (an upper tree level with registers and leaf buffers across
+#   the die, SRAM clock pins hung on a leaf 20 to 150 um away);
+# - setup at SS on the sample inputs: two HB4 hold buffers on each input, added
+#   by the global route hook's hold repair on placement estimates; on the
+#   extracted layout one of them is more than the hold check needs;
+# - clocks port_skew at SS: a register on a port path clocked more than 5% of
+#   the period (42.6 ps, less 6 ps of margin) before the mean register arrival
+#   (run 06: u_rst_sync.stage1, 63 ps) gets clock buffers in front of its clock pin;
+# - setup at SS (run 06: -33.9 ps in the Givens sequencer, -19.7 ps at a
+#   correlator SRAM address) and hold at SS and FF (run 06: -7.9 ps and -4.6 ps
+#   on 19 endpoints): timing repair with the flow's dont-use list and a 5 ps margin.
+#
+# The edits are timed with the extracted parasitics of the routed database and
+# placement estimates on the nets that they change; the whole round is routed
+# once (flow/eco_route.tcl).
+
+source $::env(CHE_FLOW)/eco_common.tcl
+
+eco_load
+eco_open_report eco.txt
+eco_say "ECO on $::env(ECO_INPUT)"
+eco_read_timing
+
+# ---------------------------------------------------------------------------
+# Port buffers
+# Every signal port whose net meets anything but a buffer (BUF, or an HB
+# delay cell) gets one, placed at the pin: after the port on an input,
+# before it on an output, so that the other loads keep their timing.
+set port_master BUFx2_ASAP7_75t_R
+set port_count 0
+foreach port [get_ports *] {
+  set bterm [sta::sta_to_db_port $port]
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {![llength $iterms]} {
+    continue
+  }
+  set bare 0
+  foreach iterm $iterms {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {![string match BUF* $master] && ![string match HB* $master] && ![string match TIE* $master]} {
+      set bare 1
+    }
+  }
+  if {!$bare} {
+    continue
+  }
+  incr port_count
+  set name [get_full_name $port]
+  set box [$bterm getBBox]
+  set core [$::eco_block getCoreArea]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax]) / double($::eco_units)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax]) / double($::eco_units)}]
+  if {[$bterm getIoType] eq "INPUT"} {
+    insert_buffer -buffer_cell $port_master -net [sta::find_net [$net getName]] -location [list $x $y] \
+      -buffer_name eco_port_buf_$port_count -net_name eco_port_net_$port_count
+  } else {
+    insert_buffer -buffer_cell $port_master -load_pins [list $port] -location [list $x $y] \
+      -buffer_name eco_port_buf_$port_count -net_name eco_port_net_$port_count
+  }
+  eco_say "port buffer eco_port_buf_$port_count ($port_master) at $name ([string tolower [$bterm getIoType]])"
+}
+eco_say "$port_count port buffers"
+
+# ---------------------------------------------------------------------------
+# Clock-pin slew (eco_clock_slew in flow/eco_common.tcl)
+eco_clock_slew eco
+
+# ---------------------------------------------------------------------------
+# Sample input hold buffers
+# On each sample input, a chain of hold buffers runs from the port to its
+# input buffer. Where the input's setup slack at SS is under 25 ps (this
+# session's multi-corner reference reads the sample bus about 20 ps better
+# than sign-off does), the first buffer is taken out if the hold slack at FF
+# and SS, less that buffer's delay at each, stays at 5 ps or more. This comes
+# after the clock buffers, which move the sample registers' clocks. The hold
+# repair below mends whatever hold miss remains.
+
+# Slack on the worst path through a buffer's output at one corner, and the
+# buffer's delay from A to Y on that path
+proc eco_through {inst corner side} {
+  set output [get_pins $inst/Y]
+  set path [lindex [find_timing_paths -through $output -path_delay $side -corner $corner] 0]
+  if {$path eq ""} {
+    utl::error FLW 9411 "no $side path through $inst/Y at $corner"
+  }
+  set arrival_a ""
+  set arrival_y ""
+  foreach point [get_property $path points] {
+    set name [get_full_name [get_property $point pin]]
+    if {$name eq "$inst/A"} {
+      set arrival_a [get_property $point arrival]
+    } elseif {$name eq "$inst/Y"} {
+      set arrival_y [get_property $point arrival]
+    }
+  }
+  if {$arrival_a eq "" || $arrival_y eq ""} {
+    utl::error FLW 9412 "the $side path at $corner does not pass $inst/A and $inst/Y"
+  }
+  return [list [get_property $path slack] [expr {$arrival_y - $arrival_a}]]
+}
+
+set removed {}
+set kept 0
+set met 0
+foreach port [get_ports {smp_data[*] smp_cef_start}] {
+  set net [[sta::sta_to_db_port $port] getNet]
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1} {
+    continue
+  }
+  set inst [[lindex $iterms 0] getInst]
+  if {![string match HB* [[$inst getMaster] getName]]} {
+    continue
+  }
+  lassign [eco_through [$inst getName] slow max] setup
+  if {$setup >= 25} {
+    incr met
+    continue
+  }
+  lassign [eco_through [$inst getName] fast min] hold_fast delay_fast
+  lassign [eco_through [$inst getName] slow min] hold_slow delay_slow
+  if {$hold_fast - $delay_fast >= 5 && $hold_slow - $delay_slow >= 5} {
+    lappend removed [$inst getName]
+    eco_say [format "hold buffer %s out of %s: setup %.1f ps (SS); hold %.1f - %.1f ps (FF), %.1f - %.1f ps (SS)" \
+      [$inst getName] [get_full_name $port] $setup $hold_fast $delay_fast $hold_slow $delay_slow]
+  } else {
+    incr kept
+    eco_say [format "hold buffer %s kept on %s: setup %.1f ps (SS); hold %.1f - %.1f ps (FF), %.1f - %.1f ps (SS)" \
+      [$inst getName] [get_full_name $port] $setup $hold_fast $delay_fast $hold_slow $delay_slow]
+  }
+}
+# remove_buffers refuses a buffer on a port's net (RSZ-0097), so each one is
+# taken out in odb: its loads move to the port's net, and it and its output
+# net are deleted.
+foreach name $removed {
+  set inst [$::eco_block findInst $name]
+  set input_net [[$inst findITerm A] getNet]
+  set output_net [[$inst findITerm Y] getNet]
+  [$inst findITerm A] disconnect
+  [$inst findITerm Y] disconnect
+  foreach iterm [$output_net getITerms] {
+    $iterm disconnect
+    $iterm connect $input_net
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output_net
+}
+eco_say "sample inputs with hold buffers: [llength $removed] buffers taken out, $kept kept, $met inputs left as they meet setup"
+
+proc eco_report_slack {when} {
+  foreach corner {slow typical fast} {
+    eco_say [format "%s: %s setup WNS %.1f ps, hold WNS %.1f ps" $when $corner \
+      [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+  }
+}
+
+eco_report_slack "after the port buffers, clock buffers and sample input changes"
+
+# ---------------------------------------------------------------------------
+# Port register skew
+
+# Register clock pins on paths from the input ports or to the output ports of a clock
+proc eco_port_registers {} {
+  set inputs [all_inputs -no_clocks]
+  set outputs [all_outputs]
+  set pins {}
+  foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    lappend pins [get_property $path endpoint]
+  }
+  foreach path [find_timing_paths -to $outputs -path_delay max -group_path_count 100000 -endpoint_path_count 64 \
+    -unique_paths_to_endpoint] {
+    lappend pins [get_property $path startpoint]
+  }
+  set found {}
+  foreach pin $pins {
+    foreach clock_pin [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "is_clock==1"] {
+      dict set found [get_full_name $clock_pin] $clock_pin
+    }
+  }
+  return $found
+}
+
+set period [expr {[get_property [get_clocks clk] period]}]
+set allowed [expr {0.05 * $period}]
+set target [expr {$allowed - 6.0}]
+eco_say [format "port register skew: allowed %.1f ps, aimed within %.1f ps" $allowed $target]
+
+set port_pins [eco_port_registers]
+set delayed 0
+for {set round 1} {$round <= 4} {incr round} {
+  lassign [::clock_arrival::measure clk] name latencies means
+  set by_name [dict create]
+  dict for {pin corners} $latencies {
+    dict set by_name [get_full_name $pin] $corners
+  }
+  set early {}
+  dict for {pin_name clock_pin} $port_pins {
+    if {![dict exists $by_name $pin_name]} {
+      continue
+    }
+    set found [dict get $by_name $pin_name]
+    # How early the register is at its worst corner, and whether a buffer
+    # (about 20, 14 and 10 ps at SS, TT and FF) would make it late anywhere
+    set worst 0.0
+    set fits 1
+    dict for {corner time} $found {
+      set offset [expr {([dict get $means $corner] - $time) * 1e12}]
+      set worst [expr {max($worst, $offset)}]
+      if {-$offset + [dict get {slow 20.0 typical 14.0 fast 10.0} $corner] > $target} {
+        set fits 0
+      }
+    }
+    if {$worst > $target && $fits} {
+      lappend early [list $clock_pin $worst]
+    } elseif {$worst > $target && $round == 1} {
+      eco_say [format "%s is %.1f ps early, but a clock buffer would make it late at some corner" \
+        [get_full_name $clock_pin] $worst]
+    }
+  }
+  if {![llength $early]} {
+    break
+  }
+  foreach entry $early {
+    lassign $entry clock_pin worst
+    incr delayed
+    set name eco_skewbuf_$delayed
+    lassign [lrange [[sta::sta_to_db_pin $clock_pin] getAvgXY] 1 2] x y
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins [list $clock_pin] \
+      -location [list [expr {double($x) / $::eco_units}] [expr {double($y) / $::eco_units}]] \
+      -buffer_name $name -net_name eco_skewnet_$delayed
+    eco_say [format "clock buffer %s before %s, %.1f ps before the mean" $name [get_full_name $clock_pin] $worst]
+  }
+}
+eco_say "$delayed clock buffers for port register skew"
+
+# ---------------------------------------------------------------------------
+# Setup and hold
+# Run 06 missed setup at SS on the Givens sequencer's issue registers (-33.9 ps,
+# behind the lane's issued flags) and on a correlator SRAM address (-19.7 ps),
+# besides the sample bus mended above.
+repair_timing -setup -setup_margin 5 -repair_tns 100 -max_iterations 300 -verbose
+eco_report_slack "after setup repair"
+repair_timing -hold -hold_margin 5 -verbose
+eco_report_slack "after"
+
+eco_begin
+eco_finish

@@ -106,7 +106,7 @@ Other targets:
 |---|---|
 | `make model` | writes the vectors into `tests/cases` and prints the cycle budget |
 | `make bench` | `signoff run signoff/che.toml --only lock,design,bench` |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final`, `make gds` | the flow stages, each saved as a database under `build/flow` and redone when its inputs' content changes |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final`, `make eco`, `make gds` | the flow stages, each saved as a database under `build/flow` and redone when its inputs' content changes; the ECO stage works on the routed database (`flow/eco.tcl`: port buffers, clock-pin slew, the sample inputs' hold buffers, port register skew, setup and hold repair; `flow/eco_route.tcl`: detailed routing), and the GDS is streamed from its layout |
 | `make flow-report` | placed timing, cell counts, SLVT share, revision B's bus slack and the layout picture |
 | `make signoff` | builds the layout to GDS, runs `signoff run signoff/che.toml --record`, then the project's own checks: the scan flush through all 17 chains of the final netlist, the four-state reset simulation, the floorplan, pin, SLVT and cell-count targets on the final layout (and the same on a bad layout, which must fail) and the clock tree report; it fails if any of them fails |
 | `make scan-flush`, `make scan-flush-bad` | the scan flush on the placed database, and on a chain list one flop short and a netlist with a cut chain, which must fail |
