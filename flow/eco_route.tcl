@@ -1,26 +1,77 @@
-# Detailed routing of an ECO round, in a session of its own
+# Detailed routing of the ECO stage, in a session of its own
 #
-# Reads the round's eco_grt.odb (its edits, legalized and globally routed),
-# routes in detail the nets whose wires the round took away, puts the filler
-# cells back and writes 6_1_fill.odb with the constraints (ECO_SDC), for the
-# stock finishing step.
+# Reads the stage's eco_grt.odb (its edits, legalized and globally routed),
+# gives global routes to the nets that still have none, routes in detail the
+# nets without wires, puts the filler cells back and writes 6_1_fill.odb with
+# the constraints (ECO_SDC), for the stock finishing step.
 
 read_db $::env(RESULTS_DIR)/eco_grt.odb
 set_thread_count $::env(NUM_CORES)
+source $::env(FASTROUTE_TCL)
+
+# Nets that the ECO created before incremental global routing started (the
+# repair's new buffers) got no global route from it: the router takes only
+# nets that it saw created or changed. Each such net is made again here, with
+# incremental routing started, and keeps its name.
+set block [ord::get_db_block]
+set unrouted {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set terms [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+  if {$terms >= 2 && [$net getWire] eq "NULL" && ![llength [$net getGuides]]} {
+    lappend unrouted $net
+  }
+}
+puts "ECO: [llength $unrouted] nets without a global route"
+if {[llength $unrouted]} {
+  global_route -start_incremental
+  foreach net $unrouted {
+    set name [$net getName]
+    set fresh [odb::dbNet_create $block "${name}__eco"]
+    $fresh setSigType [$net getSigType]
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $fresh
+    }
+    foreach bterm [$net getBTerms] {
+      $bterm connect $fresh
+    }
+    odb::dbNet_destroy $net
+    $fresh rename $name
+  }
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion_new_nets.rpt
+  set left 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && ![llength [$net getGuides]] \
+      && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getSigType] ni {POWER GROUND}} {
+      incr left
+    }
+  }
+  puts "ECO: $left nets still without a global route"
+  if {$left} {
+    utl::error FLW 9402 "$left nets have no global route"
+  }
+}
 
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
 set violations [detailed_route_num_drvs]
 puts "ECO: detailed route left $violations violations"
-if {$violations > 0} {
-  utl::error FLW 9400 "the ECO route left $violations violations"
-}
 
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
-if {![design_is_routed]} {
-  utl::error FLW 9401 "the ECO left unrouted nets"
-}
+
+# Written before the checks below, so that a failing database can be read
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 file copy -force $::env(ECO_SDC) $::env(RESULTS_DIR)/6_1_fill.sdc
 file copy -force $::env(ECO_SDC) $::env(RESULTS_DIR)/5_route.sdc
+if {$violations > 0} {
+  file delete $::env(RESULTS_DIR)/6_1_fill.sdc
+  utl::error FLW 9400 "the ECO route left $violations violations"
+}
+if {![design_is_routed -verbose]} {
+  file delete $::env(RESULTS_DIR)/6_1_fill.sdc
+  utl::error FLW 9401 "the ECO left unrouted nets"
+}
