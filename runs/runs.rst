@@ -87,6 +87,17 @@ and the DRC count is the detailed router's.
      - 101,690 placed; 105,406 final
      - 15,293 placed; 15,601 final
      - `06-synthesis-script.rst`_
+   * - 07
+     - run 06's layout (commit f5bd366), ECO stage
+     - GDS and full sign-off, from a clean clone
+     - -25.8 signed off (sample bus)
+     - -687 signed off
+     - -20.0 SS, -17.1 TT, -16.2 FF signed off
+     - 0
+     - 0
+     - see record
+     - see record
+     - `07-eco.rst`_
 
 .. _01-first-synthesis.rst: 01-first-synthesis.rst
 .. _02-first-placement.rst: 02-first-placement.rst
@@ -94,3 +105,4 @@ and the DRC count is the detailed router's.
 .. _04-placed-repair.rst: 04-placed-repair.rst
 .. _05-clock-tree-trial.rst: 05-clock-tree-trial.rst
 .. _06-synthesis-script.rst: 06-synthesis-script.rst
+.. _07-eco.rst: 07-eco.rst

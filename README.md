@@ -11,19 +11,21 @@ angles per bin on a 64-bit valid/ready bus. It is one flat block in ASAP7 at
 [doc/interface.rst](doc/interface.rst), and the review of the plan is in
 [doc/design_review.rst](doc/design_review.rst).
 
-![routed layout](runs/img/routed-06.png)
+![routed layout](runs/img/routed-07.png)
 
-Revision A is routed, with a GDS, and has had its full sign-off runs (run 06,
-RTL of commit f5bd366, frozen). It is not signed off: the last run ended
-`SIGNOFF OPEN`, with 25 checks passed and slack (the sample bus's setup, 19
-hold endpoints of 5 to 8 ps), clocks (slew and port skew) and electrical (the
-scan ports' buffers) open. Each miss stands in `signoff/pending` with its
-figure. Revision B is not built yet.
+Revision A is routed, with a GDS, and has had full sign-off runs. The layout
+of record is run 07's: run 06's routed database (RTL of commit f5bd366,
+frozen) after the scripted ECO stage (`flow/eco.tcl`), built by `make
+signoff` in a clean clone. It is not signed off: see the targets below and
+`signoff/pending`, where each miss stands with its figure. Revision B is not
+built yet.
 
 ## Targets and results
 
-All figures come from run 06 ([runs/06-synthesis-script.rst](runs/06-synthesis-script.rst))
-on the RTL of commit f5bd366 and the flow of commit abe3a1a. Placed figures
+Figures come from run 06 ([runs/06-synthesis-script.rst](runs/06-synthesis-script.rst))
+on the RTL of commit f5bd366 and the flow of commit abe3a1a, and, where the
+run column says 07, from run 07 ([runs/07-eco.rst](runs/07-eco.rst)): the
+same layout after the ECO stage of commit 9bd16dd. Placed figures
 are at SS for setup and FF for hold with placement parasitics; signed-off
 figures are `signoff run signoff/che.toml` on the routed, extracted layout
 (`runs/signoff.csv`).
@@ -31,10 +33,10 @@ figures are `signoff run signoff/che.toml` on the routed, extracted layout
 | target | goal | measured | run | status |
 |---|---|---|---|---|
 | core clock at SS, placed | 852 ps, worst slack no worse than -43 ps at placement | +15.9 ps WNS, 0 TNS | 06 | met |
-| setup, signed off, func SS / TT / FF | slack >= 0 | -65.0 / +102.6 / +197.0 ps; the miss is the sample bus only (149 endpoints) | 06 | open |
-| hold, signed off, func SS / TT / FF | slack >= 0 | -7.9 / +1.1 / -4.6 ps (19 endpoints) | 06 | open |
-| clock slew at TT | at most 60 ps | 240 ps at 60 of 14,264 clock pins | 06 | open |
-| port register skew | within 5% of the period of the mean arrival | 62.9 ps at `u_rst_sync.stage1` | 06 | open |
+| setup, signed off, func SS | slack >= 0 | -25.8 ps on 56 sample-bus endpoints (run 06: -65.0 ps on 149) | 07 | open |
+| hold, signed off, func SS / TT / FF | slack >= 0 | -20.0 / -17.1 / -16.2 ps (up to 47 endpoints, scan inputs in `u_capture`; run 06: -7.9 / +1.1 / -4.6 ps) | 07 | open |
+| clock slew at TT | at most 60 ps | every clock pin within 60 ps (run 06: 240 ps at 60 of 14,264 pins) | 07 | met |
+| port register skew | within 5% of the period of the mean arrival (42.6 ps) | 42.64 ps at `u_capture.sample_q[142]`, 2 of 254 registers over (run 06: 62.9 ps at `u_rst_sync.stage1`) | 07 | open |
 | latency, last CEF chip to last angle word | 70,000 cycles | 61,396 cycles (model's budget 61,391) | bench `test=workload` | met |
 | placed cells | about 50,000, at most 100,000 | 105,406 at `TAPS` = 48 (97,287 logic cells) | 06 | open |
 | synthesized cells | at most 150,000 (1.5 x 100,000) | 106,611 | 06 | met |
@@ -58,23 +60,28 @@ Closed: the specification, interface and review documents, the bit-exact
 model and its vectors, the full-size RTL with every fix of the design review,
 the top-level testbench with coverage and mutants in CI, the constraints for
 `func` and `shift`, the flow from synthesis to GDS with scripted floorplan,
-pins, power grid, scan, clock tree and routing stages, `make signoff` with the
-project's own checks, and the first full sign-off run. The RTL is frozen as
+pins, power grid, scan, clock tree, routing and ECO stages, `make signoff`
+with the project's own checks, full sign-off runs, and `make signoff` from a
+clean clone with an empty build folder (run 07: 173 minutes to the end of the
+checks at commit 274802f; the ECO stage then ran in the same build folder). The RTL is frozen as
 of commit f5bd366 (see the specification's RTL freeze section).
 
 Open, with their causes:
 
-* The sample bus misses setup at SS by 65 ps: the global route hook's hold
-  repair added two HB4 buffers to each input while the placement estimate
-  clocked the sample registers late, and the extracted tree clocks them early.
-  The hold misses of 5 to 8 ps, the scan ports' missing buffers, the clock
-  slew at 60 pins and the reset synchronizer's early clock are for an ECO
-  stage on the routed database.
+* Run 07's ECO stage (commit 9bd16dd) cut the sample bus's setup miss from
+  -65.0 to -25.8 ps, met the Givens and correlator setup misses and gave every
+  port a buffer, but hold now misses by 16 to 20 ps on up to 47 scan inputs in
+  `u_capture`: its clock buffer on the capture SRAMs' leaf clocks those
+  registers later, and the stage's placement estimates of its new clock nets
+  read hold as met. The next step is a second pass of the stage on run 07's
+  extracted layout, not run yet.
+* The HB4 hold buffers of run 06 came from the global route hook's repair,
+  which the stock `global_route.tcl` runs before it applies the dont-use
+  list (read in the script, not tried); the fix in `flow/pre_global_route.tcl`
+  waits for the next full run.
 * The block is about 105,400 placed cells against the planned 50,000, and
   over the 100,000 ceiling. `TAPS` is at its smallest accepted value, 48.
   The Givens engine is about 45% of the logic and the correlator about 24%.
-* `make signoff` has not been run from a clean checkout: the run of record
-  used the stages already built in the build folder.
 * Four control mutants survive (`che_capture` `rp_valid` reset value,
   `che_dot_product` `cross_phase` reset value and `shift_lane` load,
   `che_regs` `cfg_ack_toggle`). Reading the RTL shows no change at the ports;
