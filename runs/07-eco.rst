@@ -119,8 +119,12 @@ changed nets (and 65 new ones) took 42 minutes at 14 threads, peak 39.4 GB,
 and ended with 0 violations after four iterations (578, 85, 1, 0).
 
 Sign-off on the new layout (``make signoff SIGNOFF_JOBS=14``, step 3 above;
-console lines in ``reports/07-signoff.txt``). Checks that ran on run 06 and
-still pass are not repeated here:
+console lines in ``reports/07-signoff.txt``) ended ``SIGNOFF FAIL``: 25 checks
+passed (lock, drc, lvs, equiv, rtl, gatesim 24 of 24, routing, ir and power
+among them) and slack, clocks and electrical failed. They failed rather than
+stood open because ``signoff/pending`` still held run 06's rows: rows with
+nothing failing under them, and no row for hold at TT. The rows now follow
+run 07's figures; the command was not run again with them. By check:
 
 * electrical: every port now has a buffer. The command failed the check only
   because ``signoff/pending`` still had the port buffer row, with nothing
@@ -144,3 +148,21 @@ still pass are not repeated here:
   limit, but ``u_capture.sample_q[142]`` is 42.64 ps before the mean, 0.04 ps
   over the 42.6 ps allowed (2 of 254 port registers over). The stage aimed
   within 36.6 ps, but timed with placement estimates on its new clock nets.
+
+The project's own checks on the new layout, run by hand in the clone beside
+the command (``scripts/scan_flush.sh`` on the stage's ``6_final.odb``, and
+``make check-final``), since ``make signoff`` runs them only after the
+command: the scan flush passed on all 17 chains (203 s), with the new port
+buffers in the scan ports' paths.
+
+The layout after the stage, its global routing congestion and the flow's
+own drop map at SS (worst VDD drop 33.6 mV, as in run 06):
+
+.. image:: img/routed-07.png
+   :width: 400
+
+.. image:: img/congestion-07.png
+   :width: 400
+
+.. image:: img/ir-drop-07.png
+   :width: 400

@@ -52,7 +52,7 @@ figures are `signoff run signoff/che.toml` on the routed, extracted layout
 | bench, gatesim | every run passes | 12 of 12 runs; gatesim 24 of 24 (after the bench fix of commit fc4d05d) | 06 | met |
 | mutants | 26 of 30, 14 of 20 | 30 of 30, 16 of 20 | 06 | met |
 | coverage | 90% lines and branches | 99.2% lines, 98.1% branches | 06 | met |
-| sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks passed; slack, clocks, electrical open on pending rows | 06 | open |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 checks passed; slack, clocks and electrical failed, partly on stale pending rows, which now follow run 07 | 07 | open |
 
 ## Status
 
