@@ -166,3 +166,10 @@ own drop map at SS (worst VDD drop 33.6 mV, as in run 06):
 
 .. image:: img/ir-drop-07.png
    :width: 400
+
+Not finished when this record landed: ``make check-final`` on the new layout
+(its first two targets, the outline's ratio and size, passed), and the
+checks that ``make signoff`` runs after the command (scan flush, four-state
+reset check, final layout check, clock report). Not run: a second pass of
+the ECO stage, the command again with the updated ``signoff/pending``, and
+the ECO stage end to end under make (its routing session ran by hand, step 3).
