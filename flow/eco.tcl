@@ -253,9 +253,22 @@ eco_say "$delayed clock buffers for port register skew"
 # Run 06 missed setup at SS on the Givens sequencer's issue registers (-33.9 ps,
 # behind the lane's issued flags) and on a correlator SRAM address (-19.7 ps),
 # besides the sample bus mended above.
-repair_timing -setup -setup_margin 5 -repair_tns 100 -max_iterations 300 -verbose
+# Run 08: -56.6 ps on the sequencer's issue registers, and -13.3 ps hold at FF
+# on a Givens SRAM's write data. The stage routes the whole block again
+# (flow/eco_route.tcl), which moved slack by up to 7 ps on a smaller block, so
+# the margins are 10 ps for setup and 12 ps for hold.
+#
+# Electrical slew first (run 08: 393 ps at the SE pin of a clock gate that the
+# flow cloned after scan_en was buffered, fed from a distant buffer): the
+# repair buffers the signal nets over their limits, read on the extracted
+# layout.
+set before_design [llength [get_cells -quiet *]]
+repair_design -verbose
+eco_say "electrical repair: [expr {[llength [get_cells -quiet *]] - $before_design}] cells added"
+eco_report_slack "after electrical repair"
+repair_timing -setup -setup_margin 10 -repair_tns 100 -max_iterations 300 -verbose
 eco_report_slack "after setup repair"
-repair_timing -hold -hold_margin 10 -verbose
+repair_timing -hold -hold_margin 12 -verbose
 eco_report_slack "after"
 
 eco_begin

@@ -3,9 +3,10 @@
 # The stage reads the previous stage's routed database and its extracted
 # parasitics (ECO_INPUT, ECO_SPEF), makes its edits, legalizes only the new and
 # resized cells, and routes globally again the nets whose pins changed or moved
-# (eco_grt.odb of the flow variant eco). flow/eco_route.tcl then routes them in
-# detail, puts the filler cells back and writes 6_1_fill.odb, from which the
-# stock finishing step extracts and reports.
+# (eco_grt.odb of the flow variant eco). flow/eco_route.tcl then routes the
+# whole block again in detail on those global routes, puts the filler cells
+# back and writes 6_1_fill.odb, from which the stock finishing step extracts
+# and reports.
 
 # Load the libraries at the three corners and the routed database
 proc eco_load {} {
@@ -28,10 +29,14 @@ proc eco_load {} {
 # Read the constraints and the extracted parasitics
 proc eco_read_timing {} {
   set ::clock_tree_built 1
-  read_sdc $::env(CHE_SDC)
+  # The parasitics come first: the SDC sets the port budgets from the mean
+  # register clock arrival, which must be the extracted one, as at sign-off.
+  # Read the other way round, the budgets came from unextracted clock nets
+  # (run 08: the reference about 14 ps off sign-off's).
   foreach corner {slow typical fast} {
     read_spef -corner $corner $::env(ECO_SPEF)
   }
+  read_sdc $::env(CHE_SDC)
   set_dont_use $::env(DONT_USE_CELLS)
   eco_say [format "constraints and parasitics read: setup WNS %.1f ps (slow), hold WNS %.1f ps (fast)" \
     [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
@@ -98,63 +103,6 @@ proc eco_begin {} {
   eco_say "incremental global routing started"
 }
 
-# Return the placed standard cells that overlap a rectangle {x0 y0 x1 y1}
-proc eco_insts_in {area} {
-  lassign $area x0 y0 x1 y1
-  if {![info exists ::eco_rows]} {
-    set ::eco_rows [dict create]
-    foreach inst [$::eco_block getInsts] {
-      if {[[$inst getMaster] getType] ne "CORE"} {
-        continue
-      }
-      dict lappend ::eco_rows [[$inst getBBox] yMin] $inst
-    }
-  }
-  set found {}
-  dict for {row insts} $::eco_rows {
-    if {$row > $y1 || $row + 270 < $y0} {
-      continue
-    }
-    foreach inst $insts {
-      set box [$inst getBBox]
-      if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
-        lappend found $inst
-      }
-    }
-  }
-  return $found
-}
-
-# Add to a dictionary of nets the signal nets of the cells within 2 um of a
-# new, moved or resized cell
-proc eco_neighbour_nets {touched} {
-  set reach [expr {2 * $::eco_units}]
-  foreach inst [$::eco_block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $::eco_inst_state $name]} {
-      lassign [dict get $::eco_inst_state $name] location master orient
-      if {$location eq [$inst getLocation] && $master eq [[$inst getMaster] getName] && $orient eq [$inst getOrient]} {
-        continue
-      }
-    }
-    if {[[$inst getMaster] getType] ne "CORE"} {
-      continue
-    }
-    set box [$inst getBBox]
-    set area [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach / 4}] \
-      [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach / 4}]]
-    foreach other [eco_insts_in $area] {
-      foreach iterm [$other getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-          dict set touched [$net getName] $net
-        }
-      }
-    }
-  }
-  return $touched
-}
-
 # Legalize only new and resized cells, and route globally again every net whose
 # terminals changed or whose cells moved
 proc eco_finish {} {
@@ -210,12 +158,6 @@ proc eco_finish {} {
     }
   }
 
-  # Reroute the neighbours of new, moved and resized cells too
-  # A new cell can take the access points of an untouched neighbour's pins, and the
-  # detailed router then stops on that pin (DRT-1231, run 08's first ECO route).
-  set before [dict size $touched]
-  set touched [eco_neighbour_nets $touched]
-  eco_say "[expr {[dict size $touched] - $before}] nets of neighbouring cells to route again"
   # The edits came before incremental global routing started, which made the
   # timing repair stop (GRT-0703): reconnect one terminal of each such net, so
   # that the global router takes it as changed, and take its wires away.

@@ -1,9 +1,10 @@
 # Detailed routing of the ECO stage, in a session of its own
 #
 # Reads the stage's eco_grt.odb (its edits, legalized and globally routed),
-# gives global routes to the nets that still have none, routes in detail the
-# nets without wires, puts the filler cells back and writes 6_1_fill.odb with
-# the constraints (ECO_SDC), for the stock finishing step.
+# gives global routes to the nets that still have none, takes up every signal
+# wire and routes the whole block again in detail, puts the filler cells back
+# and writes 6_1_fill.odb with the constraints (ECO_SDC), for the stock
+# finishing step.
 
 read_db $::env(RESULTS_DIR)/eco_grt.odb
 set_thread_count $::env(NUM_CORES)
@@ -55,7 +56,47 @@ if {[llength $unrouted]} {
   }
 }
 
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+# The whole block is routed again in detail, on its global routes. Routed
+# incrementally, run 08's ECO stopped twice in the router's 2nd optimization
+# iteration on a pin of a cell that the round had not touched (DRT-1231,
+# "_144807_/B does not have access point"), also with every neighbour's nets
+# taken up, and that incremental route took as long as a full one (22 minutes
+# for its 0th iteration alone). The full route is the one that the flow's
+# own routing step passed.
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "ECO: wires of $destroyed nets taken up for a full detailed route"
+set no_guides 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} \
+    && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && ![llength [$net getGuides]]} {
+    incr no_guides
+  }
+}
+if {$no_guides} {
+  utl::error FLW 9403 "$no_guides nets have no global route to follow"
+}
+
+# The arguments of the flow's own routing step
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -drc_report_iter_step 5 -verbose 1]
+detailed_route {*}$route_args
+# Antenna repair as in the flow's routing step
+set antenna_rounds 0
+while {[check_antennas] && $antenna_rounds < 5} {
+  repair_antennas
+  detailed_route {*}$route_args
+  incr antenna_rounds
+}
+puts "ECO: $antenna_rounds rounds of antenna repair"
 set violations [detailed_route_num_drvs]
 puts "ECO: detailed route left $violations violations"
 
