@@ -8,7 +8,7 @@ SBY ?= sby
 # Write the mutant copies of the RTL
 formal-mutants:
 	mkdir -p $(FORMAL)/mutants
-	for name in cross_phase shift_lane shift_load; do \
+	for name in cross_phase shift_lane shift_load cross_stuck; do \
 	  $(PYTHON) formal/mutate.py $$name $(FORMAL)/mutants/$$name.sv || exit 1; done
 
 # Prove the sequencer's column order, then each mutant against the original under that order
@@ -21,10 +21,14 @@ prove-mutants: formal-mutants
 	if [ $$status -ne 0 ]; then echo "prove-mutants: a proof failed or was not decided"; fi; \
 	exit $$status
 
-# The same miter on a mutant that changes out_x must fail
+# The same miters on mutants that change out_x must fail
 prove-mutants-bad: formal-mutants
-	@echo "prove-mutants: expecting the proof of shift_load to fail"
-	-MUTANTS=$(abspath $(FORMAL)/mutants) $(SBY) -f --prefix $(FORMAL)/dot_product formal/dot_product.sby shift_load
-	@if grep -q '^FAIL' $(FORMAL)/dot_product_shift_load/status; then \
-	  echo "prove-mutants: the miter failed on shift_load as expected"; \
-	else echo "prove-mutants: the miter did not fail on a mutant that changes out_x"; exit 1; fi
+	@status=0; \
+	for name in shift_load cross_stuck; do \
+	  echo "prove-mutants: expecting the proof of $$name to fail"; \
+	  MUTANTS=$(abspath $(FORMAL)/mutants) $(SBY) -f --prefix $(FORMAL)/dot_product formal/dot_product.sby $$name; \
+	  if grep -q '^FAIL' $(FORMAL)/dot_product_$$name/status; then \
+	    echo "prove-mutants: the miter failed on $$name as expected"; \
+	  else echo "prove-mutants: the miter did not fail on $$name, which changes out_x"; status=1; fi; \
+	done; \
+	exit $$status

@@ -15,6 +15,11 @@ MUTANTS = {
         ("      shift_lane <= reduced_lane;\n    end\n",
          "    end\n    if (!shift_valid) begin\n      shift_lane <= reduced_lane;\n    end\n"),
     ]),
+    # cross_phase held high, so that gamma takes every sum; it changes out_x,
+    # so the cross_phase proof must fail on it
+    "cross_stuck": ("rtl/che_dot_product.sv", "che_dot_product", [
+        ("      cross_phase <= column_valid;\n", "      cross_phase <= 1'b1;\n"),
+    ]),
     # shift_valid inverted as the load condition of shift and shift_lane,
     # which changes out_x, so its proof must fail
     "shift_load": ("rtl/che_dot_product.sv", "che_dot_product", [
