@@ -259,13 +259,9 @@ eco_say "$delayed clock buffers for port register skew"
 # the margins are 10 ps for setup and 12 ps for hold.
 #
 # Electrical slew first (run 08: 393 ps at the SE pin of a clock gate that the
-# flow cloned after scan_en was buffered, fed from a distant buffer): the
-# repair buffers the signal nets over their limits, read on the extracted
-# layout.
-set before_design [llength [get_cells -quiet *]]
-repair_design -verbose
-eco_say "electrical repair: [expr {[llength [get_cells -quiet *]] - $before_design}] cells added"
-eco_report_slack "after electrical repair"
+# flow cloned after scan_en was buffered, 236 um from its driver)
+eco_slew_repair $tag
+eco_report_slack "after the slew buffers"
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_iterations 300 -verbose
 eco_report_slack "after setup repair"
 repair_timing -hold -hold_margin 12 -verbose

@@ -293,3 +293,49 @@ proc eco_clock_slew {prefix} {
   }
   eco_say "$clock_buffers clock buffers on [dict size $nets] clock nets"
 }
+
+# Signal input pins over a slew at the slow corner, where slew is largest
+proc eco_slew_violators {limit_ps} {
+  set pins {}
+  foreach pin [get_pins -quiet -filter "direction == input" *] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[eco_slew_ps $pin slow] > $limit_ps} {
+      lappend pins [get_full_name $pin]
+    }
+  }
+  return $pins
+}
+
+# Buffer each signal pin over 315 ps of slew (the limit is 320) from the
+# middle of its wire, where the wire is long. repair_design left run 08's one
+# such pin alone, a clock gate's SE on the scan_en tree, which case analysis
+# holds constant in func.
+proc eco_slew_repair {tag} {
+  set count 0
+  foreach name [eco_slew_violators 315.0] {
+    set pin [get_pins -quiet $name]
+    set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+    if {$driver eq ""} {
+      eco_say "slew at $name: no driver pin to buffer from"
+      continue
+    }
+    lassign [eco_pin_xy $pin] x y
+    lassign [eco_pin_xy $driver] dx dy
+    if {abs($x - $dx) + abs($y - $dy) < 20.0} {
+      eco_say "slew at $name: within 20 um of its driver, left alone"
+      continue
+    }
+    incr count
+    set buffer ${tag}_slewbuf_$count
+    insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins [list $pin] \
+      -location [list [expr {($x + $dx) / 2.0}] [expr {($y + $dy) / 2.0}]] \
+      -buffer_name $buffer -net_name ${tag}_slewnet_$count
+    eco_say [format "slew buffer %s for %s at (%.1f, %.1f) um" $buffer $name \
+      [expr {($x + $dx) / 2.0}] [expr {($y + $dy) / 2.0}]]
+  }
+  set left [eco_slew_violators 315.0]
+  eco_say "$count slew buffers, [llength $left] signal pins still over 315 ps: [lrange $left 0 4]"
+}
