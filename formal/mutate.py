@@ -10,6 +10,15 @@ MUTANTS = {
     "cross_phase": ("rtl/che_dot_product.sv", "che_dot_product", [
         ("      cross_phase <= 1'b0;\n", "      cross_phase <= 1'b1;\n"),
     ]),
+    # reset value of rp_valid inverted
+    "rp_valid": ("rtl/che_capture.sv", "che_capture", [
+        ("      rp_valid <= 1'b0;\n", "      rp_valid <= 1'b1;\n"),
+    ]),
+    # reset value of word_valid inverted, which raises rp_valid after the
+    # correlator's bank reset, so the rp_valid proof must fail on it
+    "word_valid": ("rtl/che_capture.sv", "che_capture", [
+        ("      word_valid <= 1'b0;\n", "      word_valid <= 1'b1;\n"),
+    ]),
     # shift_valid inverted as the load condition of shift_lane alone
     "shift_lane": ("rtl/che_dot_product.sv", "che_dot_product", [
         ("      shift_lane <= reduced_lane;\n    end\n",
