@@ -216,7 +216,7 @@ check-floorplan-bad: $(FLOW_STAMPS)/global_place.done
 check-final: $(FLOW_STAMPS)/gds.done
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/dump_floorplan.tcl) RUN_LOG_NAME_STEM=dump_final DUMP_STAGE=6_final
 	$(PYTHON) scripts/check_floorplan.py --final --config flow/config.mk --layout $(FINAL_REPORTS)/6_final_layout.json \
-	  --chains $(FLOW_REPORTS)/scan_chains.txt
+	  --chains $(FLOW_REPORTS)/scan_chains.txt --synth-stat $(FLOW_REPORTS)/synth_stat.txt
 
 # The same check on the final layout with SLVT cells, the cell count and a pin layer made wrong must fail
 check-final-bad: check-final
@@ -225,7 +225,7 @@ check-final-bad: check-final
 	  $(FINAL_REPORTS)/6_final_layout.json $(FINAL_REPORTS)/6_final_layout_bad.json
 	@echo "flow: expecting the final check to fail on a layout with 50% SLVT, 250,000 cells and a pin on M2"
 	@if $(PYTHON) scripts/check_floorplan.py --final --config flow/config.mk --layout $(FINAL_REPORTS)/6_final_layout_bad.json \
-	  --chains $(FLOW_REPORTS)/scan_chains.txt; then \
+	  --chains $(FLOW_REPORTS)/scan_chains.txt --synth-stat $(FLOW_REPORTS)/synth_stat.txt; then \
 	  echo "flow: the final check passed a bad layout"; exit 1; \
 	else echo "flow: the final check failed as expected"; fi
 
