@@ -21,7 +21,7 @@ Signal pins
 -----------
 
 Each group is spread evenly over the span given. Positions are the pin
-centers of run 08's layout, which ``che_pins.csv`` lists pin by pin.
+centers of run 09's layout, which ``che_pins.csv`` lists pin by pin.
 
 .. list-table::
    :header-rows: 1
@@ -108,7 +108,7 @@ high during scan shift.
 
 The timing models count the block's clock tree from an ideal edge at its
 clock pins. The mean clock arrival at the block's registers, measured in the
-sessions that wrote run 08's models (the routed layout before the ECO stage), is:
+sessions that wrote run 09's models (revision A after the ECO stage), is:
 
 .. list-table::
    :header-rows: 1
@@ -118,11 +118,11 @@ sessions that wrote run 08's models (the routed layout before the ECO stage), is
      - TT (ps)
      - FF (ps)
    * - ``clk``
-     - 333.8
-     - 257.7
-     - 217.0
+     - 334.5
+     - 258.3
+     - 217.5
    * - ``ctl_clk``
-     - 48.0
+     - 48.1
      - 37.9
      - 32.6
 
@@ -130,7 +130,7 @@ To line the block's registers up with your own, your tree must reach the
 ``clk`` pin earlier than your registers by about this insertion delay. The
 models also give the shortest and longest paths of the block's tree on each
 clock pin (``min_clock_tree_path`` and ``max_clock_tree_path``), 298 to
-431 ps on ``clk`` at SS in run 08, for a tree builder that reads them.
+458 ps on ``clk`` at SS in run 09, for a tree builder that reads them.
 
 Port budgets
 ------------
@@ -233,7 +233,7 @@ them and from which layout, so a reader of the pin table must skip one line
 before the column names. ``make views-update-a`` (or ``-b``) copies the
 built files there, and sign-off's ``rebuilt`` check fails while they differ
 from the views built from the layout of record. The committed views of
-revision A are run 08's, written from its routed layout before the ECO stage.
+revision A are run 09's, written from the ECO stage's layout.
 
 Timing models
 -------------
@@ -255,8 +255,8 @@ input to an output. The scan inputs keep their arcs in the functional mode,
 because holding ``scan_en`` low does not remove the scan flops' setup and hold
 checks, so the models also carry the scan paths for scan shift at the top.
 
-Some arcs of run 07's models, at 4 fF on the outputs (not yet read from
-run 08's models):
+Some arcs of run 09's models of revision A, at 4 fF on the outputs, as
+``scripts/view_arcs.py`` prints them:
 
 .. list-table::
    :header-rows: 1
@@ -266,21 +266,21 @@ run 08's models):
      - TT (ps)
      - FF (ps)
    * - ``clk`` to ``ang_data``, ``ang_valid``, latest
-     - 537.1
-     - 390.1
-     - 310.0
+     - 519.2
+     - 384.2
+     - 311.5
    * - ``smp_data`` setup to ``clk``, largest
-     - -24.4
-     - -54.1
-     - -67.0
+     - -135.0
+     - -127.1
+     - -119.5
    * - ``smp_data`` hold to ``clk``, largest
-     - 242.7
-     - 189.6
-     - 164.8
+     - 250.1
+     - 200.6
+     - 175.4
    * - ``ang_ready`` setup and hold to ``clk``
-     - -22.1 and 260.4
-     - -34.1 and 206.6
-     - -38.3 and 177.3
+     - -6.5 and 241.2
+     - -30.0 and 195.6
+     - -40.7 and 174.8
 
 Estimates
 ---------
