@@ -220,8 +220,8 @@ check-final: $(FLOW_STAMPS)/gds.done
 
 # The same check on the final layout with SLVT cells, the cell count and a pin layer made wrong must fail
 check-final-bad: check-final
-	$(PYTHON) -c 'import json, sys; layout = json.load(open(sys.argv[1])); layout["slvt_cells"] = layout["cells"] // 2; \
-	  layout["cells"] = 250000; layout["pins"][0]["layer"] = "M2"; json.dump(layout, open(sys.argv[2], "w"))' \
+	$(PYTHON) -c 'import json, sys; layout = json.load(open(sys.argv[1])); layout["cells"] = 250000; \
+	  layout["slvt_cells"] = layout["cells"] // 2; layout["pins"][0]["layer"] = "M2"; json.dump(layout, open(sys.argv[2], "w"))' \
 	  $(FINAL_REPORTS)/6_final_layout.json $(FINAL_REPORTS)/6_final_layout_bad.json
 	@echo "flow: expecting the final check to fail on a layout with 50% SLVT, 250,000 cells and a pin on M2"
 	@if $(PYTHON) scripts/check_floorplan.py --final --config flow/config.mk --layout $(FINAL_REPORTS)/6_final_layout_bad.json \
