@@ -10,8 +10,11 @@ foreach lib [concat $::env([dict get $lists $corner]) $::env(ADDITIONAL_LIBS)] {
 }
 read_db $::env(RESULTS_DIR)/6_final.odb
 set ::clock_tree_built 1
-read_sdc [expr {$mode eq "func" ? $::env(CHE_SDC) : "$::env(CHE_FLOW)/che_shift.sdc"}]
+
+# Read the parasitics ahead of the SDC, whose port budgets count from the
+# mean register clock arrival measured as it is read
 read_spef $::env(RESULTS_DIR)/6_final.spef
+read_sdc [expr {$mode eq "func" ? $::env(CHE_SDC) : "$::env(CHE_FLOW)/che_shift.sdc"}]
 
 # Report the worst slacks and the failing endpoints
 set setup [worst_slack -max]
