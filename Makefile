@@ -76,7 +76,7 @@ signoff: gds views-a
 	$(MAKE) --no-print-directory clock-report || status=1; \
 	$(MAKE) --no-print-directory clock-report-bad || status=1; \
 	$(MAKE) --no-print-directory eco-check-bad || status=1; \
-	$(MAKE) --no-print-directory views-b VIEWS_B_LAYOUT=$(FLOW_STAMPS)/revb.done || status=1; \
+	$(MAKE) --no-print-directory views-b VIEWS_B_LAYOUT=$(FLOW_STAMPS)/revb_vt.done || status=1; \
 	$(MAKE) --no-print-directory signoff-b || status=1; \
 	$(MAKE) --no-print-directory check-frozen-b || status=1; \
 	$(MAKE) --no-print-directory check-frozen-b-bad || status=1; \

@@ -35,7 +35,24 @@ $(FLOW_STAMPS)/revb.done: $(FLOW_STAMPS)/revb_grt.done
 	$(ORFS) FLOW_VARIANT=revb do-gds
 	@touch $@
 
-eco-b: $(FLOW_STAMPS)/revb.done
+# Threshold-voltage swaps on the routed layout, where the extracted timing
+# still misses: a swap keeps every wire, so only extraction and the GDS follow.
+# Run 09's one pass left ang_ready 6.2 ps short at SS.
+REVB_VT_INPUTS := eco/revision_b_vt.tcl
+
+$(FLOW_STAMPS)/revb_vt.hash: FORCE
+	$(call content_hash,revision B Vt swaps,$(REVB_VT_INPUTS),End)
+
+$(FLOW_STAMPS)/revb_vt.done: $(FLOW_STAMPS)/revb.done $(FLOW_STAMPS)/revb_vt.hash
+	@echo "flow: revision B Vt swaps"
+	ECO_INPUT=$(REVB_RESULTS)/6_final.odb ECO_SPEF=$(REVB_RESULTS)/6_final.spef \
+	  $(ORFS) FLOW_VARIANT=revb CHE_SDC=$(abspath flow/che_func_b.sdc) \
+	  run RUN_SCRIPT=$(abspath eco/revision_b_vt.tcl) RUN_LOG_NAME_STEM=revision_b_vt
+	$(ORFS) FLOW_VARIANT=revb do-6_report
+	$(ORFS) FLOW_VARIANT=revb do-gds
+	@touch $@
+
+eco-b: $(FLOW_STAMPS)/revb_vt.done
 
 # No flop, latch, clock gate, clock cell or SRAM moved, resized, added or removed
 FROZEN_B_LAYOUT ?= $(REVB_RESULTS)/6_final.odb
@@ -51,7 +68,7 @@ $(FROZEN_B_DIR)/final.txt: $(FROZEN_B_LAYOUT)
 	FROZEN_DB=$(abspath $(FROZEN_B_LAYOUT)) FROZEN_OUT=$@ \
 	  $(ORFS) FLOW_VARIANT=revb run RUN_SCRIPT=$(abspath scripts/check_frozen_b.tcl) RUN_LOG_NAME_STEM=frozen_final
 
-$(REVB_RESULTS)/6_final.odb: $(FLOW_STAMPS)/revb.done
+$(REVB_RESULTS)/6_final.odb: $(FLOW_STAMPS)/revb_vt.done
 
 check-frozen-b: $(FROZEN_B_DIR)/start.txt $(FROZEN_B_DIR)/final.txt
 	$(PYTHON) scripts/check_frozen_b.py $(FROZEN_B_DIR)/start.txt $(FROZEN_B_DIR)/final.txt
@@ -72,7 +89,7 @@ check-frozen-b-bad: $(FROZEN_B_DIR)/start.txt $(FROZEN_B_DIR)/final.txt
 	else echo "flow: the frozen check failed as expected"; fi
 
 # Sign-off of revision B at its own budgets
-signoff-b: $(FLOW_STAMPS)/revb.done
+signoff-b: $(FLOW_STAMPS)/revb_vt.done
 	$(SIGNOFF) run signoff/che_b.toml -j $(SIGNOFF_JOBS) --record
 
 # Revision B's bus budgets on revision A's routed layout, one corner a
