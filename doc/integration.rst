@@ -233,7 +233,8 @@ them and from which layout, so a reader of the pin table must skip one line
 before the column names. ``make views-update-a`` (or ``-b``) copies the
 built files there, and sign-off's ``rebuilt`` check fails while they differ
 from the views built from the layout of record. The committed views of
-revision A are run 09's, written from the ECO stage's layout.
+revision A are run 09's, written from the ECO stage's layout, and those of
+revision B are run 09's, written from B's layout after its Vt swaps.
 
 Timing models
 -------------
@@ -255,32 +256,30 @@ input to an output. The scan inputs keep their arcs in the functional mode,
 because holding ``scan_en`` low does not remove the scan flops' setup and hold
 checks, so the models also carry the scan paths for scan shift at the top.
 
-Some arcs of run 09's models of revision A, at 4 fF on the outputs, as
-``scripts/view_arcs.py`` prints them:
+Some arcs of run 09's models, at 4 fF on the outputs, as
+``scripts/view_arcs.py`` prints them (SS / TT / FF, in ps):
 
 .. list-table::
    :header-rows: 1
 
    * - arc
-     - SS (ps)
-     - TT (ps)
-     - FF (ps)
+     - revision A
+     - revision B
    * - ``clk`` to ``ang_data``, ``ang_valid``, latest
-     - 519.2
-     - 384.2
-     - 311.5
+     - 519.2 / 384.2 / 311.5
+     - 524.8 / 388.4 / 314.6
    * - ``smp_data`` setup to ``clk``, largest
-     - -135.0
-     - -127.1
-     - -119.5
+     - -135.0 / -127.1 / -119.5
+     - -147.8 / -133.0 / -120.4
    * - ``smp_data`` hold to ``clk``, largest
-     - 250.1
-     - 200.6
-     - 175.4
-   * - ``ang_ready`` setup and hold to ``clk``
-     - -6.5 and 241.2
-     - -30.0 and 195.6
-     - -40.7 and 174.8
+     - 250.1 / 200.6 / 175.4
+     - 249.8 / 200.3 / 175.1
+   * - ``ang_ready`` setup to ``clk``
+     - -6.5 / -30.0 / -40.7
+     - -6.3 / -25.2 / -35.5
+   * - ``ang_ready`` hold to ``clk``
+     - 241.2 / 195.6 / 174.8
+     - 233.0 / 189.3 / 168.8
 
 Estimates
 ---------

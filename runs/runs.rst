@@ -110,6 +110,17 @@ and the DRC count is the detailed router's.
      - 106,354 final
      - see record
      - `08-clock-tree.rst`_
+   * - 09
+     - run 06's RTL (commit f5bd366); ECO stage routed in full, revision B
+     - ECO stage in two rounds, sign-off of A and B
+     - +6.1 routed, A (round 1: -4.6)
+     - see record
+     - +7.5 FF routed, A
+     - 0
+     - 0
+     - 107,387 final, A
+     - 15,792 (A)
+     - `09-eco-full-route.rst`_
 
 .. _01-first-synthesis.rst: 01-first-synthesis.rst
 .. _02-first-placement.rst: 02-first-placement.rst
@@ -119,3 +130,4 @@ and the DRC count is the detailed router's.
 .. _06-synthesis-script.rst: 06-synthesis-script.rst
 .. _07-eco.rst: 07-eco.rst
 .. _08-clock-tree.rst: 08-clock-tree.rst
+.. _09-eco-full-route.rst: 09-eco-full-route.rst
