@@ -234,3 +234,49 @@ The three angle register pins sit behind two of the stage's clock buffers in
 series (round 1's ``eco_clkbuf_2`` and round 2's ``eco2_clkbuf_1``, a BUFx8
 for 5 loads), each placed and sized on placement estimates before the full
 route. ``signoff/pending`` now holds only those pins, for A and for B.
+With that list, ``signoff run signoff/che.toml --only slack,electrical,clocks
+--out build/signoff/che_open -j 6`` on the same layout ended SIGNOFF PARTIAL:
+slack and electrical pass, and clocks is open on the 3 pins alone.
+
+Sign-off of revision B
+----------------------
+
+``signoff run signoff/che_b.toml -j 8 --record`` on B's layout after the Vt
+stage (``reports/09-signoff-b.txt``) ended SIGNOFF OPEN with 29 checks
+passed, ``frozen`` among them. Only the clock-pin slew at TT is open, on the
+same 3 angle register pins as A (66.5 ps), whose tree B may not change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure at B's budgets
+     - B, first pass (stopped)
+     - B, after the Vt stage
+   * - setup at SS
+     - -6.2 ps (``ang_ready``, 5 endpoints)
+     - +5.5 ps
+   * - hold at SS / TT / FF
+     - met
+     - +19.5 / +15.6 / +7.5 ps
+   * - changed instances against A (``frozen`` figures)
+     - 
+     - 147 (132 resized, 15 moved, none added or removed)
+   * - angle bus latency (bench on B's netlist)
+     - 
+     - 61,396 cycles, as in A
+
+The first pass was stopped once its slack and clocks had failed, so its
+other checks did not finish; the ones that had finished passed
+(``frozen``, electrical, LVS and 16 more). Sign-off counts 15 moved cells,
+where the script's own count found none besides the 117 resized buffers;
+the difference was not traced. The scan flush also passes on all 17 chains
+of B's netlist (204 s), and ``make check-frozen-b`` passes on B's layout
+after the Vt stage.
+
+What was not run
+----------------
+
+No ``make signoff`` ran from a clean checkout. The clock report was not run
+on B's layout, whose tree is A's. The clock-pin slew at TT was not mended,
+because that needs another ECO round on A and B after it, about two and a
+half hours of routing.

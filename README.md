@@ -11,92 +11,106 @@ angles per bin on a 64-bit valid/ready bus. It is one flat block in ASAP7 at
 [doc/interface.rst](doc/interface.rst), and the review of the plan is in
 [doc/design_review.rst](doc/design_review.rst).
 
-![routed layout](runs/img/routed-08.png)
+![routed layout](runs/img/routed-09.png)
 
-Revision A is routed, with a GDS, and has had full sign-off runs. The layout
-of record is run 08's ([runs/08-clock-tree.rst](runs/08-clock-tree.rst)):
-the frozen RTL of commit f5bd366 rebuilt from placement with a balanced clock
-tree and the sample registers at the west pins, routed with 0 violations.
-Its ECO stage stopped twice in detailed routing on one pin (DRT-1231), so the
-signed-off layout is the routed one before the ECO (flow variant `base`). It
-is not signed off: see the targets below and `signoff/pending`, where each
-miss stands with its figure. Revision B has its ECO script, constraints,
-sign-off configuration and frozen check, tried through global routing on run
-07's layout; it has not been routed or signed off.
+Both revisions are routed, with a GDS, and have had full sign-off runs.
+Revision A's layout of record is run 09's
+([runs/09-eco-full-route.rst](runs/09-eco-full-route.rst)): the frozen RTL
+of commit f5bd366, run 08's placement, clock tree and routing, and the ECO
+stage run to the end by `make eco` in two rounds, each routed in full and
+timed again on the extracted layout. Revision B is the scripted ECO of
+`eco/` on that layout: the angle bus moved to the north edge, 117 buffers
+resized and 15 cells swapped to SLVT, with no flop, clock cell or SRAM
+changed. Neither revision is signed off. Each miss stands in
+`signoff/pending` with its figure and cause, and the table below gives
+them.
 
 ## Targets and results
 
-Figures come from run 08 (RTL of commit f5bd366, flow of commit e7015ce
-through detailed routing): `signoff run signoff/che.toml -D
-layout=base/6_final` on the routed, extracted layout, and the project's own
-checks on the same layout. Run 07 is named where its figure still stands.
+Revision A's figures come from run 09 (ECO inputs of commit 80c1361 on run
+08's routed layout): `signoff run signoff/che.toml -j 6 --record` on the
+ECO stage's layout, and the project's own checks on the same layout.
+Revision B's come from run 09's `make eco-b` on that layout and `signoff run
+signoff/che_b.toml`. Run 08 is named where a figure changed.
 
-| target | goal | measured | run | status |
+| target | goal | revision A (run 09) | revision B (run 09) | status |
 |---|---|---|---|---|
-| setup, signed off, func SS | slack >= 0 | -56.6 ps on 63 endpoints in the Givens sequencer (sample bus met; run 07: -25.8 ps on the sample bus) | 08 | open |
-| hold, signed off, SS / TT / FF | slack >= 0 | met / met / -13.3 ps on 37 inputs of a Givens SRAM (run 07: -20.0 / -17.1 / -16.2 ps) | 08 | open |
-| port register skew | within 42.6 ps of the mean arrival | met at every corner (sample registers 27.0 ps at SS; run 07: 42.64 ps) | 08 | met |
-| clock-pin slew at TT | at most 60 ps | 74.5 ps, 41 of 14,264 pins over | 08 | open |
-| slew, capacitance | within the Liberty limits | one pin over: the cloned clock gate's `SE` at 393 ps | 08 | open |
-| port buffers | a buffer at every port | 16 scan ports without one (the ECO stage adds them) | 08 | open |
-| clock insertion delay, SS / FF | 280 / 185 ps | 441.3 / 302.9 ps | 08 | open |
-| clock skew, SS / FF | 85 / 50 ps | 102.8 / 96.0 ps | 08 | open |
-| unit skew, SS | 50 ps | 84.6 ps (`u_correlator`) | 08 | open |
-| clock-pin slew, SS (specification) | 40 ps | 113.7 ps at registers, 187.3 ps at SRAMs | 08 | open |
-| latency, last CEF chip to last angle word | 70,000 cycles | 61,396 cycles (the model's budget agrees) | bench `test=workload` | met |
-| placed cells | about 105,000, at most 210,000 | 106,354 | 08 | met |
-| die area | at most 57,500 um2 | 57,494.8 um2 (219.078 x 262.44 um) | floorplan | met |
-| SLVT share | at most 32% of cells | 8.7% | 08 | met |
-| sample bus at B's 65%, on A's routed layout | slack >= 10 ps | -4.9 ps setup at SS (run 07: -153.6 ps), +13.5 ps hold at FF | 08 | open |
-| angle bus and `ang_ready` at B's budgets, pins moved north | slack >= 10 ps | +190.5 / +12.0 ps setup at SS, +44.5 / +11.8 ps hold at FF | 08 | met |
-| scan chains | 16 clk within 2%, 1 ctl_clk, flushed | 16 of 883 to 884 flops, 1 of 121; the flush passes on all 17 | 08 | met |
-| four-state reset simulation | no unknown control output | passes | 08 | met |
-| dont-use cells | none placed | no `*xp*`, `*x1p*`, `DFFHQx4` or `HB*` cell | 08 | met |
-| DRC, LVS | clean | pass (SRAMs as LEF black boxes) | 08 | met |
-| static IR drop, power | 3% per rail | pass | 08 | met |
-| bench, gatesim | every run passes | 16 of 16 bench items; gatesim 24 of 24 | 08 | met |
-| mutants | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 | 08 | met |
-| equivalence, crossings | pass | pass | 08 | met |
-| CI time | under 20 minutes | 1,042 s for `bash .ci/run` on a clean clone of commit 6d62cfb with an empty HOME (exit 0), beside a sign-off run | commit 6d62cfb | met |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL, 25 checks passed: slack, clocks and electrical fail on the misses now in `signoff/pending`; `rebuilt` failed until the views were built, and passed on its own afterwards; `record` failed because `runs/signoff.csv` still holds run 07's setup slack (-25.8 ps) | 08 | open |
+| setup, signed off, SS | slack >= 0 | +6.1 ps (run 08: -56.6 ps) | +5.5 ps (func_b; first pass -6.2 ps on `ang_ready`) | met |
+| hold, signed off, SS / TT / FF | slack >= 0 | +19.2 / +15.4 / +7.5 ps (run 08: -13.3 ps at FF) | +19.5 / +15.6 / +7.5 ps | met |
+| sample bus at B's 65% | slack >= 0 in B; +10 ps on A's routed layout | -5.8 ps setup at SS and +14.5 ps hold on A's layout (B's script, extracted) | met in B's sign-off, see setup | A: open, B: met |
+| angle bus at 55% and `ang_ready` at 45%, pins north | slack >= 10 ps on A's layout | +186.6 / +30.8 ps setup, +44.3 / +12.7 ps hold | met in B's sign-off (`ang_ready` after 15 Vt swaps) | met |
+| port register skew | within 42.6 ps of the mean arrival | 27.6 ps | 27.7 ps | met |
+| clock-pin slew at TT | at most 60 ps | 66.3 ps, 3 of 14,264 pins over | 66.5 ps, the same 3 pins | open |
+| slew, capacitance, port buffers | within the limits, a buffer at every port | met (run 08: one 393 ps pin, 16 scan ports without a buffer) | met | met |
+| clock insertion delay, SS / FF | 280 / 185 ps | 473.3 / 294.2 ps | A's tree, frozen | open |
+| clock skew, SS / FF | 85 / 50 ps | 134.6 / 87.6 ps | A's tree, frozen | open |
+| unit skew, SS | 50 ps | 115.8 ps (`u_correlator`) | A's tree, frozen | open |
+| clock-pin slew, SS (specification) | 40 ps | 98.6 ps at registers, 125.2 ps at SRAMs | A's tree, frozen | open |
+| latency, last CEF chip to last angle word | 70,000 cycles | 61,396 cycles | 61,396 cycles (bench on B's netlist) | met |
+| changed instances, B against A | at most 1,500 | | 147 (sign-off's `frozen` figures: 132 resized, 15 moved, none added or removed) | met |
+| flops, clock cells, SRAMs in B | unchanged | | 15,390 compared, 0 changed (`make check-frozen-b`); sign-off `frozen` passes | met |
+| placed cells | about 105,000, at most 210,000 | 107,387 | 107,387 (none added or removed) | met |
+| die area | at most 57,500 um2 | 57,494.8 um2 (219.078 x 262.44 um) | the same outline | met |
+| SLVT share | at most 32% of cells | 8.6% | 8.7% (9,354 SLVT cells counted in B's netlist) | met |
+| scan chains | 16 clk within 2%, 1 ctl_clk, flushed | flush passes on all 17 chains of the final netlist | flush passes on all 17 chains of B's netlist | met |
+| four-state reset simulation | no unknown control output | passes | RTL check, same RTL | met |
+| DRC, LVS | clean | pass (SRAMs as LEF black boxes) | pass | met |
+| static IR drop, power | 3% per rail | 1.55%, 83.4 mW | 1.55%, 83.4 mW | met |
+| bench, gatesim | every run passes | 16 of 16, 24 of 24 | 16 of 16, 24 of 24 (on B's netlist) | met |
+| mutants | 26 of 30, 14 of 20 | pass | pass | met |
+| equivalence, crossings | pass | pass | pass | met |
+| CI time | under 20 minutes | 1,244 s for `bash .ci/run` on a clean clone of commit 965665b with an empty HOME (exit 0), beside two sign-off runs; the previous landing's CI run, 1,064 s | | open |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL, 26 checks passed: slack and electrical failed only on run 08's `signoff/pending` rows, under which nothing fails now; clocks open. With the updated list, `--only slack,electrical,clocks` gives SIGNOFF PARTIAL: both pass, clocks open on the 3 pins | SIGNOFF OPEN, 29 checks passed, clocks open on the same 3 pins (`signoff run signoff/che_b.toml -j 8 --record`) | open |
 
 ## Status
 
 Closed: the specification, interface and review documents, the bit-exact
 model and its vectors, the full-size RTL with every fix of the design review,
-the top-level testbench with coverage and mutants in CI, the constraints for
-`func` and `shift`, the flow from synthesis to GDS with scripted floorplan,
-pins, power grid, scan, clock tree, routing and ECO stages, `make signoff`
-with the project's own checks, the hand-off views (`make views`), and
-`make signoff` from a clean clone with an empty build folder (run 07). The
-RTL is frozen as of commit f5bd366 (see the specification's RTL freeze
-section). The model's cycle budget now equals the measured latency, and CI
-installs what it needs and runs in under 20 minutes.
+the top-level testbench with coverage and mutants in CI, the constraints of
+both revisions, the flow from synthesis to GDS with scripted floorplan, pins,
+power grid, scan, clock tree, routing and ECO stages, revision B's ECO with
+its frozen check, the hand-off views of both revisions (`make views`), and
+`make signoff` with the project's own checks. The RTL is frozen as of commit
+f5bd366 (see the specification's RTL freeze section). Each of the three
+surviving control mutants is proved equivalent at its unit's outputs, with
+the steps of the argument that are read from the RTL listed in
+`formal/mutants.rst`. CI installs what it needs.
 
 Open, with their causes:
 
+* Clock-pin slew at TT misses on 3 angle registers (66.3 ps in A, 66.5 ps in
+  B, against 60 ps). They sit behind two of the ECO stage's clock buffers in
+  series, each sized on placement estimates before the block was routed in
+  full. Mending them needs another round on A, carried into B.
 * The clock tree misses the specification's insertion, skew and slew
-  targets. The builder's own balancing padded every branch about 100 ps past
-  the Givens engine's, so the flow builds the tree without it and balances
-  the branches at their roots; the Givens branch itself has eleven cells
-  after the port against the six of the derivation. Shift hold is met by
-  repair, not by scan order: the chains are not yet ordered by clock leaf.
-* The ECO stage of run 08 stopped twice in detailed routing on one pin
-  (`_144807_/B`, DRT-1231), also after commit 057769a rerouted the nets of
-  every cell beside a changed one. Its edits read setup +6.9 ps and hold
-  +10.0 ps on estimates. The cause is not found, and `make signoff` stops
-  there today. The stage ran with `ECO_ROUNDS=1` in run 08, to fit the
-  session.
-* The ECO session picks the port budgets' reference register before it reads
-  the SPEF (found while writing revision B), so it reads the sample bus about
-  14 ps off sign-off. Not fixed yet.
-* Revision B is scripted (`eco/`, `signoff/che_b.toml`, `make eco-b`,
-  `check-frozen-b`) and tried through global routing only. Whether sign-off's
-  `[frozen]` counts the filler cells that the routing session puts back is
-  not known; if it does, the 1,500-change goal fails.
-* Three control mutants survive: `shift_lane` is proved equivalent at the
-  lanes' inputs, the proof for `cross_phase` was undecided after 17 minutes,
-  and `rp_valid` has no proof (`formal/mutants.rst`).
+  targets (`make clock-report`): 473.3 ps insertion and 134.6 ps skew at SS
+  after the ECO stage, against 280 and 85 ps. Eleven tree trials, a
+  root-level balancing script and the ECO stage's slew buffers (runs 08 and
+  09) have not reached them. The longest branch, the Givens engine's, has
+  eleven cells after the port against the six of the derivation, and the
+  ECO's clock buffers make their own sinks later. So `make signoff` fails at
+  its clock report.
+* The scan chains are stitched by location, not by clock leaf. Shift hold is
+  met by repair.
+* Revision B's sample bus on A's routed layout reads -5.8 ps at B's 65%
+  budget, short of the 10 ps to spare that A's closure asks for. B's edits
+  mend it with 117 resized input buffers.
+* CI took 1,244 s on a clean clone of commit 965665b with an empty HOME,
+  beside two sign-off runs, over the 20 minutes asked. The CI run of the
+  previous landing passed in 1,064 s.
+* Release 1.0 has not been made. No single `make signoff` has run from a
+  clean checkout with this flow, and it fails at the clock report.
+* Revision B's script runs one pass. Its Vt swaps are a second stage on the
+  routed layout, and it does not time its own result again on the extracted
+  layout.
+* Run 09's layouts were built partly by hand: after the ECO stage, a change
+  to its judge (commit 2f0ce9f) made make rebuild the stage, which deleted
+  revision A's results while sign-off was reading them. The database was
+  copied back from sign-off's own export of it, and revision B's Vt stage and
+  views were run by the commands of their make recipes. A clean build runs
+  the same steps under make, with the ECO stage's judge reading the SPEF
+  before the SDC.
+
 
 ## Test command
 
@@ -159,7 +173,7 @@ Other targets:
 | `make scan-flush`, `make scan-flush-bad` | the scan flush on the placed database, and on a chain list one flop short and a netlist with a cut chain, which must fail |
 | `make clock-report`, `make clock-report-bad` | the clock tree against the specification's targets at SS, TT and FF, and the same against impossible targets, which must fail |
 | `make views` | the hand-off views of both revisions (GDS, netlist, LEF, Liberty at SS/TT/FF, SPEF, SDCs, pin table) |
-| `make eco-b`, `make signoff-b`, `make check-frozen-b`, `make report-revision-b` | revision B's ECO on revision A's final database, its sign-off, the check that no flop, clock cell or SRAM moved or changed, and B's bus budgets on A's routed layout |
+| `make eco-b`, `make signoff-b`, `make check-frozen-b`, `make report-revision-b` | revision B's ECO on revision A's final database (edits, full routing, then Vt swaps on the routed layout), its sign-off, the check that no flop, clock cell or SRAM moved or changed, and B's bus budgets on A's routed layout |
 | `make prove-mutants`, `make prove-mutants-bad` | the equivalence proofs of surviving mutants, and a mutant that the proof must catch |
 
 ## Tools
