@@ -255,14 +255,17 @@ eco_say "$delayed clock buffers for port register skew"
 # besides the sample bus mended above.
 # Run 08: -56.6 ps on the sequencer's issue registers, and -13.3 ps hold at FF
 # on a Givens SRAM's write data. The stage routes the whole block again
-# (flow/eco_route.tcl), which moved slack by up to 7 ps on a smaller block, so
-# the margins are 10 ps for setup and 12 ps for hold.
+# (flow/eco_route.tcl). In run 09 the slack after routing and extraction
+# read 14.6 ps below the round's estimate for setup at SS in round 1 (+10.0
+# estimated, -4.6 extracted) and 9.0 ps below in round 2 (+15.1, +6.1), and
+# 4.5 ps below for hold at FF (+12.0, +7.5). The margins are therefore 20 ps
+# for setup, so that one round can meet, and 12 ps for hold.
 #
 # Electrical slew first (run 08: 393 ps at the SE pin of a clock gate that the
 # flow cloned after scan_en was buffered, 236 um from its driver)
 eco_slew_repair $tag
 eco_report_slack "after the slew buffers"
-repair_timing -setup -setup_margin 10 -repair_tns 100 -max_iterations 300 -verbose
+repair_timing -setup -setup_margin 20 -repair_tns 100 -max_iterations 300 -verbose
 eco_report_slack "after setup repair"
 repair_timing -hold -hold_margin 12 -verbose
 eco_report_slack "after"

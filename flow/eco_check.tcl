@@ -21,7 +21,37 @@ set setup [worst_slack -max]
 set hold [worst_slack -min]
 set setup_count [llength [find_timing_paths -path_delay max -slack_max 0 -group_path_count 10000 -endpoint_path_count 1]]
 set hold_count [llength [find_timing_paths -path_delay min -slack_max 0 -group_path_count 10000 -endpoint_path_count 1]]
-set line [format "%s %s setup %.1f ps (%d failing) hold %.1f ps (%d failing)" $mode $corner $setup $setup_count $hold $hold_count]
+
+# Slew at the register clock pins (SRAM clock pins apart), which sign-off
+# limits to 60 ps at TT; the larger of rise and fall, in ps
+set scene [lindex [sta::scenes] 0]
+set clock_slew 0.0
+set clock_worst ""
+set clock_over 0
+foreach pin [sta::all_registers -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm ne "NULL" && [[[$iterm getInst] getMaster] isBlock]} {
+    continue
+  }
+  set slew 0.0
+  foreach vertex [$pin vertices] {
+    foreach rf {rise fall} {
+      set text [$vertex slew_scenes_string $rf [list $scene] max false 12]
+      set slew [expr {max($slew, [sta::time_ui_sta $text] * 1e12)}]
+    }
+  }
+  if {$slew > 60.0} {
+    incr clock_over
+  }
+  if {$slew > $clock_slew} {
+    set clock_slew $slew
+    set clock_worst [get_full_name $pin]
+  }
+}
+puts "ECO check: worst register clock pin slew $clock_slew ps at $clock_worst"
+
+set line [format "%s %s setup %.1f ps (%d failing) hold %.1f ps (%d failing) clock slew %.1f ps (%d over 60)" \
+  $mode $corner $setup $setup_count $hold $hold_count $clock_slew $clock_over]
 puts "ECO check: $line"
 report_checks -path_delay min -group_path_count 3 -format end
 report_checks -path_delay max -group_path_count 3 -format end

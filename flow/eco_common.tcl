@@ -219,33 +219,80 @@ proc eco_pin_xy {pin} {
 
 # ---------------------------------------------------------------------------
 # Clock-pin slew
-# Sign-off allows 60 ps at every register and macro clock pin at TT. On each
-# clock net with a sink over 50 ps, the loads are grouped by place (within
-# 24 um of the group's first load, at most 16 loads), and each group that
-# holds a sink over the limit gets its own buffer at the group's centre.
+# Sign-off allows 60 ps at every register clock pin at TT. On each clock net
+# with a register sink over 50 ps or an SRAM clock pin over 30 ps (the
+# specification's SRAM clock slew target at TT), estimated:
+# - an ECO clock buffer of an earlier round that drives the net is upsized
+#   one step, not given another buffer behind it (run 09: round 2 put a BUFx8
+#   behind round 1's BUFx8, and the 3 register pins behind both read 66.3 ps
+#   at sign-off);
+# - each SRAM clock pin gets a BUFx12f of its own beside the pin: a pin is
+#   25 fF, as much as about 40 register clock pins, and in run 09 two of them
+#   shared a BUFx8 with three registers, which then read 66.3 ps;
+# - the register loads are grouped by place (within 24 um of the group's first
+#   load, at most 16 loads), and each group that holds a sink over the limit
+#   gets its own buffer at the group's centre.
 # Buffers and nets are named PREFIX_clkbuf_N and PREFIX_clknet_N.
+proc eco_is_macro_pin {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  return [expr {$iterm ne "NULL" && [[[$iterm getInst] getMaster] isBlock]}]
+}
+
 proc eco_clock_slew {prefix} {
   set slew_limit 50.0
+  set macro_limit 30.0
   set radius 24.0
   set group_size 16
+  set upsize {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+    BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
   set typical [eco_scene typical]
   set nets [dict create]
   foreach pin [sta::all_registers -clock_pins] {
     set slew [eco_slew_ps $pin $typical]
-    if {$slew > $slew_limit} {
+    if {$slew > ([eco_is_macro_pin $pin] ? $macro_limit : $slew_limit)} {
       set net [get_nets -of_objects $pin]
       dict set nets [get_full_name $net] $net
     }
   }
   set clock_buffers 0
+  set upsized 0
   dict for {net_name net} $nets {
-    # Loads of the net, with their place and slew
+    # An earlier round's clock buffer on this net is upsized
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] == 1} {
+      set inst [get_cells -of_objects $driver]
+      set master [get_property $inst ref_name]
+      if {[string match eco*_clkbuf_* [get_full_name $inst]] && [dict exists $upsize $master]} {
+        set bigger [dict get $upsize $master]
+        replace_cell $inst [lindex [get_lib_cells */$bigger] 0]
+        incr upsized
+        eco_say [format "clock buffer %s upsized from %s to %s on %s" \
+          [get_full_name $inst] $master $bigger $net_name]
+        continue
+      }
+    }
+    # Loads of the net, with their place and slew; SRAM clock pins apart
     set loads {}
+    set macro_pins {}
     foreach pin [get_pins -of_objects $net] {
       if {[get_property $pin direction] ne "input"} {
         continue
       }
-      lappend loads [list $pin {*}[eco_pin_xy $pin] [eco_slew_ps $pin $typical]]
+      if {[eco_is_macro_pin $pin]} {
+        lappend macro_pins $pin
+      } else {
+        lappend loads [list $pin {*}[eco_pin_xy $pin] [eco_slew_ps $pin $typical]]
+      }
+    }
+    foreach pin $macro_pins {
+      incr clock_buffers
+      set name ${prefix}_clkbuf_$clock_buffers
+      lassign [eco_pin_xy $pin] x y
+      set slew [eco_slew_ps $pin $typical]
+      insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [list $pin] -location [list $x $y] \
+        -buffer_name $name -net_name ${prefix}_clknet_$clock_buffers
+      eco_say [format "clock buffer %s (BUFx12f_ASAP7_75t_L) on %s at (%.1f, %.1f) um for SRAM clock pin %s, %.0f ps at TT" \
+        $name $net_name $x $y [get_full_name $pin] $slew]
     }
     # Greedy groups, from left to right: the leftmost load not yet in a group starts one
     set loads [lsort -real -index 1 $loads]
@@ -291,7 +338,7 @@ proc eco_clock_slew {prefix} {
         $name $master $net_name $x $y [llength $group] $worst]
     }
   }
-  eco_say "$clock_buffers clock buffers on [dict size $nets] clock nets"
+  eco_say "$clock_buffers clock buffers and $upsized upsized clock buffers on [dict size $nets] clock nets"
 }
 
 # Signal input pins over a slew at the slow corner, where slew is largest

@@ -241,8 +241,16 @@ ci-early: $(FLOW_STAMPS)/global_place.done
 	$(SIGNOFF) run signoff/che.toml --early $(FLOW_RESULTS)/3_3_place_gp.odb -j $(CI_SIGNOFF_CORES) --out $(BUILD)/flow/ci_early
 
 # The ECO stage's timing judge must fail on a setup miss at the slow corner
+# and on a clock-pin slew miss at the typical corner, each for its own reason
 eco-check-bad:
+	@mkdir -p $(BUILD)
 	@echo "flow: expecting the ECO check to fail on tests/cases/eco_check_setup_miss.txt"
-	@if $(PYTHON) scripts/eco_check.py slow tests/cases/eco_check_setup_miss.txt; then \
+	@if $(PYTHON) scripts/eco_check.py slow tests/cases/eco_check_setup_miss.txt > $(BUILD)/eco_check_bad.txt; then \
 	  echo "flow: the ECO check passed a setup miss"; exit 1; \
-	else echo "flow: the ECO check failed as expected"; fi
+	elif grep -q "misses setup" $(BUILD)/eco_check_bad.txt; then echo "flow: the ECO check failed as expected"; \
+	else cat $(BUILD)/eco_check_bad.txt; echo "flow: the ECO check failed for another reason"; exit 1; fi
+	@echo "flow: expecting the ECO check to fail on tests/cases/eco_check_clock_slew_miss.txt"
+	@if $(PYTHON) scripts/eco_check.py typical tests/cases/eco_check_clock_slew_miss.txt > $(BUILD)/eco_check_bad.txt; then \
+	  echo "flow: the ECO check passed a clock-pin slew miss"; exit 1; \
+	elif grep -q "misses clock-pin slew" $(BUILD)/eco_check_bad.txt; then echo "flow: the ECO check failed as expected"; \
+	else cat $(BUILD)/eco_check_bad.txt; echo "flow: the ECO check failed for another reason"; exit 1; fi
