@@ -61,23 +61,40 @@ include scripts/scan.mk
 include formal/formal.mk
 include eco/revision_b.mk
 
-# Sign-off: the command on the final layout, then the project's own checks.
-# Every check runs, and the target fails if any of them failed.
-SIGNOFF_JOBS ?= 8
+# Sign-off: the command on both revisions' final layouts, then the project's
+# own checks. Revision B is built first, so that the two sign-off runs go side
+# by side: each takes about 20 GB at 6 jobs, and B's detailed routing alone
+# about 40 GB. Every check runs, and the target fails if any of them failed or
+# if a sign-off verdict is anything but SIGNOFF PASS.
+SIGNOFF_JOBS ?= 6
 
-.PHONY: signoff
+# scan-flush-b: the chains of revision B's final netlist
+scan-flush-b: $(FLOW_STAMPS)/revb_vt.done
+	SCAN_OUT=$(abspath $(BUILD)/scan/revb) sh scripts/scan_flush.sh $(REVB_RESULTS)/6_final.odb $(SCAN_CHAINS)
+
+.PHONY: signoff scan-flush-b
 signoff: gds views-a
-	@status=0; \
-	$(SIGNOFF) run signoff/che.toml -j $(SIGNOFF_JOBS) --record || status=1; \
+	@status=0; built_b=1; mkdir -p $(BUILD)/logs; \
+	$(MAKE) --no-print-directory views-b VIEWS_B_LAYOUT=$(FLOW_STAMPS)/revb_vt.done || { status=1; built_b=0; }; \
+	( $(SIGNOFF) run signoff/che.toml -j $(SIGNOFF_JOBS) --record > $(BUILD)/logs/signoff_che.log 2>&1 ) & \
+	if [ $$built_b -eq 1 ]; then \
+	  ( $(SIGNOFF) run signoff/che_b.toml -j $(SIGNOFF_JOBS) --record > $(BUILD)/logs/signoff_che_b.log 2>&1 ) & \
+	else echo "signoff: revision B was not built, so che_b is not signed off"; fi; \
+	wait; \
+	for name in che che_b; do \
+	  log=$(BUILD)/logs/signoff_$$name.log; \
+	  if [ -f $$log ]; then echo "signoff: $$name (log $$log)"; tail -n 60 $$log; fi; \
+	  if ! tail -n 1 $$log 2>/dev/null | grep -q "SIGNOFF PASS"; then \
+	    echo "signoff: $$name is not signed off"; status=1; fi; \
+	done; \
 	$(MAKE) --no-print-directory scan-flush-final || status=1; \
+	$(MAKE) --no-print-directory scan-flush-b || status=1; \
 	bash scripts/reset_xcheck.sh || status=1; \
 	$(MAKE) --no-print-directory check-final || status=1; \
 	$(MAKE) --no-print-directory check-final-bad || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
 	$(MAKE) --no-print-directory clock-report-bad || status=1; \
 	$(MAKE) --no-print-directory eco-check-bad || status=1; \
-	$(MAKE) --no-print-directory views-b VIEWS_B_LAYOUT=$(FLOW_STAMPS)/revb_vt.done || status=1; \
-	$(MAKE) --no-print-directory signoff-b || status=1; \
 	$(MAKE) --no-print-directory check-frozen-b || status=1; \
 	$(MAKE) --no-print-directory check-frozen-b-bad || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: a check failed"; fi; \
