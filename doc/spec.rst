@@ -892,6 +892,33 @@ registers 18, where the derivation above needs six. The tree builder also added 
 loads to balance it. Of the units, only the tap selector, the reset
 synchronizers and ``u_regs`` at SS meet the unit skew.
 
+Runs 08 to 10
+~~~~~~~~~~~~~
+
+Run 08's tree (SLVT buffers, the SRAM clock pins on their branches, the
+flow's own balancing) reached 441.3 ps of insertion and 102.8 ps of skew at
+SS on its routed layout, and the ECO stages of runs 09 and 10 add clock
+buffers on top of it. On run 08's extracted layout, the clock path to a
+Givens register (``runs/reports/10-clock-trials.txt``) reads 106 ps from the
+port to the root buffer (the port and two wire buffers, where the derivation
+counts 36 ps), 58 ps through two trunk buffers, 73 ps in the RVT ICGx1 gate
+(the derivation: 40 ps), and 149 ps in five buffer levels below the gate,
+which drives 6,403 sinks. The derivation gave the part below a gate one
+buffer stage and a leaf (73 ps); with leaf clusters of 24 pins, 400 to 6,400
+sinks behind one gate need three to five levels. That depth, not the
+balancing, is what the insertion target misses by.
+
+Run 10 tried the remedy that the targets assume on run 08's placement
+(``flow/trials/clock_gate_trial.sh``): every gate an SLVT ICGx4, and the
+gates with many sinks cloned by place. With the Givens gate in 9 copies of
+about 700 sinks, the Givens registers came at 294 to 391 ps at SS before
+balancing (run 08's tree: 414 to 444 ps), but the tap selector's and the bin
+transform's gated registers (1,442 and 1,461 sinks) stayed at 350 to 410 ps,
+and cloning every gate of 600 sinks or more moved the ungated registers
+later (273 ps, from 244 ps) without making those two earlier. The latest
+branch thus stays near 400 ps at SS, and the 280 ps target is not met by
+gate size or cloning on this floorplan; it is left as it is, and missed.
+
 Revision B
 ----------
 
