@@ -22,7 +22,8 @@ model-check:
 	@echo "model: committed vectors are up to date"
 	$(PYTHON) model/budget.py --taps $(TAPS)
 
-# Unit testbenches and the four-state reset check
+# Unit testbenches, the four-state reset check, and the ECO stage's judge on
+# its bad inputs
 unit-tests:
 	bash tests/unit/run_front.sh
 	bash tests/unit/run_back.sh
@@ -30,6 +31,7 @@ unit-tests:
 	bash tests/unit/run_regs.sh
 	bash scripts/reset_xcheck.sh
 	$(MAKE) --no-print-directory xcheck-bad
+	$(MAKE) --no-print-directory eco-check-bad
 
 # The four-state check on a copy of the RTL whose ang_valid has no reset must fail
 xcheck-bad:
@@ -94,6 +96,7 @@ signoff: gds views-a
 	$(MAKE) --no-print-directory check-final-bad || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
 	$(MAKE) --no-print-directory clock-report-bad || status=1; \
+	$(MAKE) --no-print-directory clock-report-pending-bad || status=1; \
 	$(MAKE) --no-print-directory eco-check-bad || status=1; \
 	$(MAKE) --no-print-directory check-frozen-b || status=1; \
 	$(MAKE) --no-print-directory check-frozen-b-bad || status=1; \

@@ -33,6 +33,15 @@ if {[file exists $spef]} {
 set targets_file [expr {[info exists ::env(CLOCK_TARGETS)] ? $::env(CLOCK_TARGETS) : "$::env(CHE_FLOW)/clock_targets.tcl"}]
 source $targets_file
 
+# Read the open targets: each row names a target that the layout of record
+# misses, with its best figure and cause. A miss on a row reads OPEN; a miss
+# without a row, and a row whose target is met or never judged, fail.
+set pending_file [expr {[info exists ::env(CLOCK_PENDING)] ? $::env(CLOCK_PENDING) : "$::env(CHE_FLOW)/clock_pending.tcl"}]
+set clock_pending {}
+if {$pending_file ne "none"} {
+  source $pending_file
+}
+
 if {[info exists ::env(CLOCK_REPORT)]} {
   set report_name $::env(CLOCK_REPORT)
 } elseif {[info exists ::env(CLOCK_CORNERS)]} {
@@ -46,7 +55,7 @@ proc say {line} {
   puts $line
   puts $out $line
 }
-say "clock report of $stage, corners $corners, parasitics $source, targets [file tail $targets_file]"
+say "clock report of $stage, corners $corners, parasitics $source, targets [file tail $targets_file], open targets [file tail $pending_file]"
 
 # Return the clock pins of the registers that a list of ports reaches or comes from
 proc port_registers {ports direction} {
@@ -138,19 +147,33 @@ proc group_times {names} {
 # Record one figure against its target, if the targets give one
 set verdicts {}
 set misses {}
+set opens {}
+set judged {}
 proc judge {figure corner what value {limit ""}} {
-  global clock_targets verdicts misses
+  global clock_targets clock_pending verdicts misses opens judged
   if {$limit eq ""} {
     if {![dict exists $clock_targets $corner $figure]} {
       return
     }
     set limit [dict get $clock_targets $corner $figure]
   }
+  set key "$figure $corner $what"
+  lappend judged $key
   set verdict [expr {$value <= $limit ? "PASS" : "FAIL"}]
-  lappend verdicts [format "%-4s %-15s %-8s %-38s %8.2f ps, target %6.1f" $verdict $figure $corner $what $value $limit]
-  if {$verdict eq "FAIL"} {
-    lappend misses "$figure $corner $what"
+  set note ""
+  if {[dict exists $clock_pending $key]} {
+    if {$verdict eq "FAIL"} {
+      set verdict OPEN
+      lappend opens $key
+      set note " (open: [dict get $clock_pending $key])"
+    } else {
+      set verdict FAIL
+      lappend misses "$key is met, but stands as an open target: remove its row"
+    }
+  } elseif {$verdict eq "FAIL"} {
+    lappend misses $key
   }
+  lappend verdicts [format "%-4s %-15s %-8s %-38s %8.2f ps, target %6.1f%s" $verdict $figure $corner $what $value $limit $note]
 }
 
 # Insertion delay and skew over every register and SRAM clock pin, then by unit
@@ -247,7 +270,14 @@ say ""
 foreach line $verdicts {
   say $line
 }
-say "[llength $verdicts] targets checked, [llength $misses] missed"
+# An open target that this session never judged is a stale row, unless its
+# corner was not read
+dict for {key reason} $clock_pending {
+  if {[lsearch -exact $judged $key] < 0 && [lindex $key 1] in $corners} {
+    lappend misses "$key stands as an open target but was not judged: remove or mend its row"
+  }
+}
+say "[llength $verdicts] targets checked, [llength $opens] open, [llength $misses] missed"
 close $out
 if {![llength $verdicts]} {
   utl::error FLW 9303 "no clock target applies to the corners $corners"
