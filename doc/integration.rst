@@ -21,7 +21,7 @@ Signal pins
 -----------
 
 Each group is spread evenly over the span given. Positions are the pin
-centers of run 09's layout, which ``che_pins.csv`` lists pin by pin.
+centers of run 10's layout, which ``che_pins.csv`` lists pin by pin.
 
 .. list-table::
    :header-rows: 1
@@ -108,7 +108,7 @@ high during scan shift.
 
 The timing models count the block's clock tree from an ideal edge at its
 clock pins. The mean clock arrival at the block's registers, measured in the
-sessions that wrote run 09's models (revision A after the ECO stage), is:
+sessions that wrote run 10's models (revision A after the ECO stage), is:
 
 .. list-table::
    :header-rows: 1
@@ -118,19 +118,19 @@ sessions that wrote run 09's models (revision A after the ECO stage), is:
      - TT (ps)
      - FF (ps)
    * - ``clk``
-     - 334.5
-     - 258.3
-     - 217.5
+     - 334.1
+     - 258.0
+     - 217.2
    * - ``ctl_clk``
-     - 48.1
-     - 37.9
-     - 32.6
+     - 48.3
+     - 38.2
+     - 32.9
 
 To line the block's registers up with your own, your tree must reach the
 ``clk`` pin earlier than your registers by about this insertion delay. The
 models also give the shortest and longest paths of the block's tree on each
 clock pin (``min_clock_tree_path`` and ``max_clock_tree_path``), 298 to
-458 ps on ``clk`` at SS in run 09, for a tree builder that reads them.
+386 ps on ``clk`` at SS in run 10, for a tree builder that reads them.
 
 Port budgets
 ------------
@@ -233,8 +233,8 @@ them and from which layout, so a reader of the pin table must skip one line
 before the column names. ``make views-update-a`` (or ``-b``) copies the
 built files there, and sign-off's ``rebuilt`` check fails while they differ
 from the views built from the layout of record. The committed views of
-revision A are run 09's, written from the ECO stage's layout, and those of
-revision B are run 09's, written from B's layout after its Vt swaps.
+revision A are run 10's, written from the ECO stage's layout, and those of
+revision B are run 10's, written from B's layout after its Vt swaps.
 
 Timing models
 -------------
@@ -256,7 +256,7 @@ input to an output. The scan inputs keep their arcs in the functional mode,
 because holding ``scan_en`` low does not remove the scan flops' setup and hold
 checks, so the models also carry the scan paths for scan shift at the top.
 
-Some arcs of run 09's models, at 4 fF on the outputs, as
+Some arcs of run 10's models, at 4 fF on the outputs, as
 ``scripts/view_arcs.py`` prints them (SS / TT / FF, in ps):
 
 .. list-table::
@@ -266,20 +266,20 @@ Some arcs of run 09's models, at 4 fF on the outputs, as
      - revision A
      - revision B
    * - ``clk`` to ``ang_data``, ``ang_valid``, latest
-     - 519.2 / 384.2 / 311.5
-     - 524.8 / 388.4 / 314.6
+     - 517.7 / 383.1 / 310.7
+     - 525.3 / 388.9 / 315.1
    * - ``smp_data`` setup to ``clk``, largest
-     - -135.0 / -127.1 / -119.5
-     - -147.8 / -133.0 / -120.4
+     - -134.9 / -127.0 / -119.4
+     - -147.4 / -133.1 / -120.5
    * - ``smp_data`` hold to ``clk``, largest
-     - 250.1 / 200.6 / 175.4
-     - 249.8 / 200.3 / 175.1
+     - 249.8 / 200.3 / 175.2
+     - 249.8 / 200.3 / 175.2
    * - ``ang_ready`` setup to ``clk``
-     - -6.5 / -30.0 / -40.7
-     - -6.3 / -25.2 / -35.5
+     - -7.8 / -29.8 / -40.5
+     - -6.8 / -25.9 / -37.0
    * - ``ang_ready`` hold to ``clk``
-     - 241.2 / 195.6 / 174.8
-     - 233.0 / 189.3 / 168.8
+     - 240.7 / 197.2 / 176.2
+     - 233.0 / 187.8 / 167.5
 
 Estimates
 ---------
