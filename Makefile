@@ -64,11 +64,12 @@ include formal/formal.mk
 include eco/revision_b.mk
 
 # Sign-off: the command on both revisions' final layouts, then the project's
-# own checks. Revision B is built first, so that the two sign-off runs go side
-# by side: each takes about 20 GB at 6 jobs, and B's detailed routing alone
-# about 40 GB. Every check runs, and the target fails if any of them failed or
-# if a sign-off verdict is anything but SIGNOFF PASS.
-SIGNOFF_JOBS ?= 6
+# own checks. Revision B is built first, and the two sign-off runs go one
+# after the other: side by side at 6 jobs each (run 10), the machine ran out
+# of its 47 GB and the kernel stopped B's run. Every check runs, and the target
+# fails if any of them failed or if a sign-off verdict is anything but
+# SIGNOFF PASS.
+SIGNOFF_JOBS ?= 8
 
 # scan-flush-b: the chains of revision B's final netlist
 scan-flush-b: $(FLOW_STAMPS)/revb_vt.done
@@ -78,11 +79,11 @@ scan-flush-b: $(FLOW_STAMPS)/revb_vt.done
 signoff: gds views-a
 	@status=0; built_b=1; mkdir -p $(BUILD)/logs; \
 	$(MAKE) --no-print-directory views-b VIEWS_B_LAYOUT=$(FLOW_STAMPS)/revb_vt.done || { status=1; built_b=0; }; \
-	( $(SIGNOFF) run signoff/che.toml -j $(SIGNOFF_JOBS) --record > $(BUILD)/logs/signoff_che.log 2>&1 ) & \
+	rm -f $(BUILD)/logs/signoff_che.log $(BUILD)/logs/signoff_che_b.log; \
+	$(SIGNOFF) run signoff/che.toml -j $(SIGNOFF_JOBS) --record > $(BUILD)/logs/signoff_che.log 2>&1; \
 	if [ $$built_b -eq 1 ]; then \
-	  ( $(SIGNOFF) run signoff/che_b.toml -j $(SIGNOFF_JOBS) --record > $(BUILD)/logs/signoff_che_b.log 2>&1 ) & \
+	  $(SIGNOFF) run signoff/che_b.toml -j $(SIGNOFF_JOBS) --record > $(BUILD)/logs/signoff_che_b.log 2>&1; \
 	else echo "signoff: revision B was not built, so che_b is not signed off"; fi; \
-	wait; \
 	for name in che che_b; do \
 	  log=$(BUILD)/logs/signoff_$$name.log; \
 	  if [ -f $$log ]; then echo "signoff: $$name (log $$log)"; tail -n 60 $$log; fi; \

@@ -201,3 +201,88 @@ The angle bus and ``ang_ready`` meet with more than 10 ps to spare. The
 sample bus does not, on A's layout; B's edits mend it by resizing the input
 buffers of those paths (below). The cause of the shortfall was not traced
 further in this run.
+
+Revision B
+----------
+
+``make views-b`` built revision B on this layout by make (``eco-b``: edits,
+a full detailed route, extraction, then the Vt stage;
+``reports/10-revision-b.txt``). The script read A's layout at B's budgets,
+moved the 66 angle bus pins to the north edge in A's order (x = 183.978 to
+215.994 um), and resized 112 buffers on the sample inputs (run 09: 117). It
+added, moved or removed nothing else.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bus at B's budget
+     - A's layout, setup SS / hold
+     - after the edits, estimated
+   * - sample bus at 65% input
+     - -5.5 ps (63 of 145 ports) / +14.4 ps
+     - +10.0 / +14.4 ps
+   * - angle bus at 55% output, pins north
+     - +187.7 / +44.2 ps
+     - +187.7 / +44.2 ps
+   * - ``ang_ready`` at 45%, pin north
+     - +32.7 / +11.2 ps
+     - +32.7 / +11.2 ps
+
+The whole design read -5.3 ps at SS before the edits and +5.6 ps after them
+(estimated), -4.8 ps after routing and extraction, and +6.9 ps after the Vt
+stage, with hold at FF at +7.3 ps throughout.
+
+The script's session reads the sample bus at 65% 1.7 ps better than
+``make report-revision-b``'s one-corner sessions (-5.5 against -7.2 ps); the
+difference was not traced. The whole block was routed again in detail (70
+minutes, 0 violations, 38.5 GB). On the extracted layout the Vt stage read
+-4.8 ps at SS, on the same ``ang_ready`` paths as in run 09, and swapped 14
+OA211x2 cells and one NAND2x1 to SLVT (+6.9 ps, hold at FF unchanged at
++7.3 ps); a swap keeps every wire. The stage prints the whole design's
+slack, not each bus's.
+
+.. image:: img/routed-10b.png
+   :alt: revision B, angle pins on the north edge
+
+Sign-off of revision A
+----------------------
+
+``make signoff`` at commit 2180af3 (``signoff/pending`` empty) ran
+``signoff run signoff/che.toml -j 6 --record`` on run 10's layout: **SIGNOFF
+PASS**, 29 checks passed, none open (``reports/10-signoff-a.txt``; worst
+paths in ``reports/10-setup-ss.txt`` and ``reports/10-hold-ff.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 09
+     - run 10
+   * - setup at SS
+     - +6.1 ps
+     - +5.6 ps (``u_givens.u_seq`` lane request to ``issue_y1[1]``)
+   * - hold at SS / TT / FF
+     - +19.2 / +15.4 / +7.5 ps
+     - +16.9 / +11.0 / +7.3 ps (FF: ``u_capture.sample_q[100]`` to
+       ``port_wdata[0][37]``, a scan path)
+   * - clock-pin slew at TT
+     - 66.3 ps, 3 of 14,264 pins over 60 ps
+     - 49.6 ps, none over
+   * - port register skew at SS
+     - 27.6 ps
+     - 27.3 ps (limit 42.6 ps)
+   * - slew, capacitance, port buffers
+     - met
+     - met (worst slew 266 ps against 320 ps)
+   * - static IR drop, power at TT
+     - 1.55%, 83.4 mW
+     - 1.55%, 83.4 mW
+   * - DRC, LVS, equivalence, crossings, bench, gate simulation, mutants
+     - pass
+     - pass
+   * - placed cells, cell area
+     - 107,387
+     - 107,011, 15,767 um2 of standard cells
+
+The stage's judge read the same setup, hold and clock-pin slew as sign-off
+(+5.6 ps, +7.3 ps, 49.6 ps).

@@ -121,6 +121,17 @@ and the DRC count is the detailed router's.
      - 107,387 final, A
      - 15,792 (A)
      - `09-eco-full-route.rst`_
+   * - 10
+     - run 06's RTL (commit f5bd366); ECO stage with SRAM clock pins buffered apart, revision B
+     - ECO stage in one round, make signoff of A and B
+     - +5.6 routed, A (estimate +21.4)
+     - see record
+     - +7.3 FF routed, A
+     - 0
+     - 0
+     - 107,011 final, A
+     - 15,767 (A)
+     - `10-eco-clock-slew.rst`_
 
 .. _01-first-synthesis.rst: 01-first-synthesis.rst
 .. _02-first-placement.rst: 02-first-placement.rst
@@ -131,3 +142,4 @@ and the DRC count is the detailed router's.
 .. _07-eco.rst: 07-eco.rst
 .. _08-clock-tree.rst: 08-clock-tree.rst
 .. _09-eco-full-route.rst: 09-eco-full-route.rst
+.. _10-eco-clock-slew.rst: 10-eco-clock-slew.rst
