@@ -286,3 +286,58 @@ paths in ``reports/10-setup-ss.txt`` and ``reports/10-hold-ff.txt``).
 
 The stage's judge read the same setup, hold and clock-pin slew as sign-off
 (+5.6 ps, +7.3 ps, 49.6 ps).
+
+Sign-off of revision B
+----------------------
+
+``make signoff`` started ``signoff run signoff/che_b.toml -j 6 --record``
+beside A's run. About ten minutes in, with both runs compiling their
+simulation models, the machine's 47 GB ran out and the kernel's
+out-of-memory killer stopped B's run (its log ends after ``crossings``), so
+``make signoff`` failed on B alone. The same command then ran alone on the
+same layout at 4 jobs (``reports/10-signoff-b.txt``): **SIGNOFF PASS**, 30
+checks passed, none open. ``make signoff`` now runs the two sign-offs one
+after the other.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure at B's budgets
+     - run 09
+     - run 10
+   * - setup at SS
+     - +5.5 ps
+     - +7.1 ps (``ang_ready`` to ``u_angle_out.ang_data[31]``)
+   * - hold at SS / TT / FF
+     - +19.5 / +15.6 / +7.5 ps
+     - +17.6 / +11.6 / +7.3 ps
+   * - clock-pin slew at TT
+     - 66.5 ps, 3 pins over 60 ps
+     - 50.9 ps, none over
+   * - port register skew at SS
+     - 27.7 ps
+     - 27.5 ps
+   * - changed instances against A (``frozen`` figures)
+     - 147 (132 resized, 15 moved)
+     - 144 (127 resized, 17 moved, none added or removed)
+   * - angle bus latency (bench on B's netlist)
+     - 61,396 cycles
+     - 61,396 cycles
+   * - static IR drop, power at TT
+     - 1.55%, 83.4 mW
+     - 1.55%, 83.4 mW
+
+As in run 09, sign-off counts moved cells (17) where the script's own count
+finds none besides its 112 resized buffers and 15 Vt swaps; the difference
+was not traced. ``make check-frozen-b`` (15,391 flops, clock gates, clock
+cells and SRAMs compared, 0 changed) and the scan flush on all 17 chains of
+B's netlist passed inside ``make signoff``.
+
+What was not run
+----------------
+
+No ``make signoff`` ran from an empty build folder: the stages take about
+6.5 hours on this machine. The clock report was not run on B's layout, whose
+tree is A's. The cause of the sample bus's shortfall on A's layout at B's
+budget was not traced. CI was not run again this session; its last run, at
+the previous landing, took 1,099 s.
