@@ -101,6 +101,8 @@ signoff: gds views-a
 	$(MAKE) --no-print-directory eco-check-bad || status=1; \
 	$(MAKE) --no-print-directory check-frozen-b || status=1; \
 	$(MAKE) --no-print-directory check-frozen-b-bad || status=1; \
+	$(MAKE) --no-print-directory scan-leaf-report || status=1; \
+	$(MAKE) --no-print-directory report-revision-b || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: a check failed"; fi; \
 	exit $$status
 

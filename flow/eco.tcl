@@ -33,6 +33,46 @@ eco_say "ECO round $eco_round on $::env(ECO_INPUT)"
 eco_read_timing
 
 # ---------------------------------------------------------------------------
+# The sample inputs at revision B's budget
+# Revision B gives the sample bus 65% of the period as input delay, and A's
+# closure is to leave B at least 10 ps on A's routed layout. On run 10's
+# layout the worst sample input read -7.2 ps there (setup at SS, one corner a
+# session): its path carries four BUFx2 hold buffers (121 ps at SS) that the
+# hold repair added under A's 50% budget, where hold at FF needed at most two
+# (that input has +43.0 ps of hold at FF). So this session times the sample
+# inputs' setup at B's 65% plus those 10 ps; the setup repair below then
+# mends them, and the hold repair after it keeps to that setup budget. A's
+# own constraints (50%) are met with room. On run 08's layout (run 10's
+# input) this read -15.0 ps on 105 ports before the repair and +22.6 ps
+# after it; the setup repair resized 748 cells (run 10: 18), 640 of them to
+# a faster threshold voltage, and the other counts (16 buffers in, 3 out,
+# 188 hold buffers) and the round's worst slacks at SS stayed as in run 10.
+set ::sample_ports [get_ports {smp_data[*] smp_cef_start}]
+set_input_delay {*}[at_mean_arrival clk] -max [expr {0.65 * [get_property [get_clocks clk] period] + 10.0}] $::sample_ports
+proc eco_sample_line {when} {
+  set worst ""
+  set failing 0
+  foreach port $::sample_ports {
+    set path [lindex [find_timing_paths -from $port -path_delay max -corner slow] 0]
+    if {$path eq ""} {
+      continue
+    }
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+    if {$slack < 0} {
+      incr failing
+    }
+  }
+  if {$worst eq ""} {
+    utl::error FLW 9413 "no timed path from a sample input"
+  }
+  eco_say [format "%s: sample inputs at B's 65%% + 10 ps, setup at SS %.1f ps worst, %d failing" $when $worst $failing]
+}
+eco_sample_line "before the edits"
+
+# ---------------------------------------------------------------------------
 # Port buffers
 # Every signal port whose net meets anything but a buffer (BUF, or an HB
 # delay cell) gets one, placed at the pin: after the port on an input,
@@ -269,6 +309,7 @@ repair_timing -setup -setup_margin 20 -repair_tns 100 -max_iterations 300 -verbo
 eco_report_slack "after setup repair"
 repair_timing -hold -hold_margin 12 -verbose
 eco_report_slack "after"
+eco_sample_line "after"
 
 eco_begin
 eco_finish

@@ -19,7 +19,7 @@ SYNTH_INPUTS := $(RTL_FILES) flow/synth.tcl
 FLOORPLAN_INPUTS := flow/che_func.sdc flow/setup.tcl flow/floorplan.tcl flow/post_floorplan.tcl flow/scan.tcl flow/pdn.tcl
 PLACE_INPUTS := flow/pre_global_place.tcl flow/post_global_place.tcl flow/post_detail_place.tcl
 CTS_INPUTS := flow/pre_cts.tcl
-ROUTE_INPUTS := flow/pre_global_route.tcl flow/clock_balance.tcl
+ROUTE_INPUTS := flow/pre_global_route.tcl flow/clock_balance.tcl flow/scan_order.tcl
 ECO_INPUTS := flow/eco_common.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_check.tcl scripts/eco_check.py
 
 # The ECO stage writes the flow variant eco, the layout of record.
@@ -27,7 +27,7 @@ ECO_RESULTS := $(FLOW_BUILD)/results/asap7/che/eco
 FINAL_RESULTS := $(ECO_RESULTS)
 FINAL_REPORTS := $(FLOW_BUILD)/reports/asap7/che/eco
 
-.PHONY: synth floorplan place cts grt route final gds eco check-final check-final-bad clock-report ci-place ci-early ci-flow flow-report check-floorplan check-floorplan-bad early FORCE
+.PHONY: synth floorplan place cts grt route final gds eco check-final check-final-bad clock-report scan-leaf-report ci-place ci-early ci-flow flow-report check-floorplan check-floorplan-bad early FORCE
 
 # Rewrite a stage's input hash only when the content changes, so that a fresh
 # checkout with new file times reruns nothing. Each stage hashes the settings of
@@ -232,6 +232,12 @@ check-final-bad: check-final
 # Clock tree insertion delay and port register skew at each corner, on the final layout
 clock-report: $(FLOW_STAMPS)/gds.done
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/clock_report.tcl) RUN_LOG_NAME_STEM=clock_report
+
+# Scan chains against the clock leaves on the final layout (a report; it
+# fails only where it cannot follow a chain)
+scan-leaf-report: $(FLOW_STAMPS)/gds.done
+	REPORT_DB=$(ECO_RESULTS)/6_final.odb $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/scan_leaf_report.tcl) \
+	  RUN_LOG_NAME_STEM=scan_leaf_report
 
 # Sign-off's early checks on the placed design, and in CI on the globally placed one
 early: $(FLOW_STAMPS)/place.done

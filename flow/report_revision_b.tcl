@@ -63,6 +63,7 @@ proc bus_line {label ports direction side scene} {
     if {$worst eq "" || $slack < $worst} {
       set worst $slack
       set worst_path "[get_full_name [get_property $path startpoint]] -> [get_full_name [get_property $path endpoint]]"
+      set ::worst_port $port
     }
   }
   if {$worst eq ""} {
@@ -81,6 +82,16 @@ say "$stage, $check, revision B budgets"
 
 # Pins where revision A has them
 say [bus_line "sample bus at 65%" $sample_ports from $side $scene]
+# The worst sample path in full, with both clock paths, so that its budget
+# can be taken apart: the reference (the mean register arrival), the sample
+# register's own clock arrival, the on-chip variation on each, and the data
+# path with its hold buffers
+if {$routed} {
+  set path_file $::env(REPORTS_DIR)/${stage}_revision_b_${corner}_sample_path.txt
+  report_checks -from $::worst_port -path_delay $side -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $path_file
+  say "worst sample path in full: [file tail $path_file]"
+}
 say [bus_line "angle bus at 55%, east edge" $angle_ports to $side $scene]
 say [bus_line "angle ready at 45%, east edge" $ready_port from $side $scene]
 
