@@ -500,9 +500,21 @@ Scan and clock gating
 
 Scan has 16 chains in the ``clk`` domain, balanced within 2%, and one in the
 ``ctl_clk`` domain, on ``scan_in[16:0]`` and ``scan_out[16:0]``. The flow
-swaps the flops to SDFH and stitches them by location. ``scan_en`` drives
-the SE pin of every clock gate. No chain ends on a synchronizer's first
-stage. In the RTL ``scan_out`` is tied low and ``scan_in`` is unread.
+swaps the flops to SDFH and stitches them by location at placement, which
+sets each chain's flops. Once the clock tree is built and balanced, and
+before timing repair, it orders each chain again by clock leaf: the flops of
+one leaf follow one another, the leaves come in the order of their place in
+the chain by location, and a synchronizer's first stage stays just ahead of
+its second. Neighbours on one leaf see only that leaf's skew, so shift hold
+is met by the tree rather than by buffers. On run 10's final layout, stitched
+by location only, the chains changed leaf 5,647 times where an order by leaf
+leaves 1,013, and 1,815 of the 1,822 buffers and delay cells on the shift
+paths sat between neighbours on two leaves (``make scan-leaf-report``). On
+run 08's placement and tree the order by leaf cut the global route hook's
+hold buffers from 1,378 to 991 with the same slack after repair.
+``scan_en`` drives the SE pin of every clock gate. No chain ends on a
+synchronizer's first stage. In the RTL ``scan_out`` is tied low and
+``scan_in`` is unread.
 
 Each unit, and each bank of correlator taps, has one clock gate
 (``che_clock_gate``, an ICGx1_ASAP7_75t_R), open while the unit works or is
@@ -928,7 +940,23 @@ gets 35% of the period from the west pins to the capture registers (65%
 input delay), and the angle bus leaves from the north edge with 55% output
 delay. Revision A's floorplan already serves those budgets: the placed
 database of each run reports the bus slack at B's budgets (``make
-flow-report``).
+flow-report``), and the routed one at sign-off's corners (``make
+report-revision-b``).
+
+A's closure leaves B at least 10 ps of setup at SS and hold at FF on the
+sample bus and the angle bus. On run 10's routed layout the sample bus read
+-7.2 ps at 65%. Its worst path, read in full, takes apart as follows: the
+budget counts from the mean register arrival, 395.9 ps at SS with the late
+derate; the sample register's own clock comes at 318.0 ps with the early
+derate (42 ps before the mean without the derates, and 36 ps more from the
+5% derates on two clock paths that share only the trunk); and the path from
+the port is 186.7 ps, 121.3 ps of it in four BUFx2 hold buffers that the
+hold repair added while A's budget was 50%. The same input has +43.0 ps of
+hold at FF, so two of those buffers are more than hold needs; the worst
+input at FF (+14.5 ps) has two. A's ECO stage therefore times the sample
+inputs' setup at B's 65% plus 10 ps, so that its setup repair mends them
+and its hold repair keeps to that budget; A's own 50% budget is then met
+with room.
 
 RTL freeze
 ----------
