@@ -19,7 +19,7 @@ SYNTH_INPUTS := $(RTL_FILES) flow/synth.tcl
 FLOORPLAN_INPUTS := flow/che_func.sdc flow/setup.tcl flow/floorplan.tcl flow/post_floorplan.tcl flow/scan.tcl flow/pdn.tcl
 PLACE_INPUTS := flow/pre_global_place.tcl flow/post_global_place.tcl flow/post_detail_place.tcl
 CTS_INPUTS := flow/pre_cts.tcl
-ROUTE_INPUTS := flow/pre_global_route.tcl flow/clock_balance.tcl flow/scan_order.tcl
+ROUTE_INPUTS := flow/pre_global_route.tcl flow/clock_balance.tcl
 ECO_INPUTS := flow/eco_common.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_check.tcl scripts/eco_check.py
 
 # The ECO stage writes the flow variant eco, the layout of record.

@@ -13,10 +13,6 @@ estimate_parasitics -placement
 
 # Balance the clock branches
 source $::env(CHE_FLOW)/clock_balance.tcl
-
-# Order the scan chains by clock leaf, now that the leaves are final, so that
-# the hold repair below sees the shift paths of the new order
-source $::env(CHE_FLOW)/scan_order.tcl
 estimate_parasitics -placement
 
 # Report the tree before repair

@@ -1,20 +1,31 @@
-# Scan chains ordered by clock leaf
+# Scan chains ordered by clock leaf (a trial, not in the flow)
 #
 # Placement stitches each chain by location (flow/scan.tcl), before the clock
 # tree exists. On run 10's final layout (flow/scan_leaf_report.tcl) the 17
 # chains changed leaf 5,647 times between neighbours, where an order by leaf
-# leaves 1,013 changes, and 1,815 of the 1,822 buffers and delay cells on
-# the shift paths sat between neighbours on two leaves: shift hold was met by
-# repair, across the skew between leaves. The global route hook therefore
-# orders each chain again once the tree is built and balanced, ahead of
-# timing repair. A chain keeps its flops, its scan_in and scan_out ports and
-# its synchronizer pairs (a first stage stays just ahead of its second
+# leaves 1,013, and 1,815 of the 1,822 buffers and delay cells on the shift
+# paths sat between neighbours on two leaves: shift hold was met by repair,
+# across the skew between leaves.
+#
+# This step orders each chain again once the tree is built and balanced,
+# ahead of timing repair, when sourced from the global route hook after
+# clock_balance.tcl. A chain keeps its flops, its scan_in and scan_out ports
+# and its synchronizer pairs (a first stage stays just ahead of its second
 # stage, so that no chain ends on a first stage). Its flops are grouped by
-# the net on their clock pins, the groups follow one another in the order
-# of their mean place in the chain by location, and inside a group the flops
-# keep their order by location. On run 08's placement and tree this cut the
-# leaf changes from 5,638 to 1,011 and the hold repair's buffers from 1,378
-# to 991, with setup and hold after repair unchanged (+0.8 / +10.0 ps).
+# the net on their clock pins, the groups follow one another in the order of
+# their mean place in the chain by location, and inside a group the flops
+# keep their order by location.
+#
+# Run 11 (runs/11-clean-build.rst) built it into the flow at commit 67f7773:
+# on run 08's placement and tree it cut the leaf changes from 5,638 to 1,011
+# and the hook's hold buffers from 1,378 to 991, with setup and hold after
+# repair unchanged (+0.8 / +10.0 ps) and 5% more wire. But the chain now runs
+# from leaf to leaf, so a flop's QN net, which also drives its functional
+# loads, can carry a long wire to the next SI, and nothing repairs slew
+# after the hook: after the routed layout's ECO edits, 285 signal pins were
+# over the 320 ps slew limit at SS, on SDFHx1 outputs with 2 to 9 loads,
+# where run 10 had none. It was taken out of the flow again. A next attempt
+# runs repair_design after the reorder.
 #
 # Rewrites REPORTS_DIR/scan_chains.txt, the chain list that the scan flush
 # and the floorplan checks read. Stops with an error on a chain that it
