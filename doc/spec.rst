@@ -500,18 +500,17 @@ Scan and clock gating
 
 Scan has 16 chains in the ``clk`` domain, balanced within 2%, and one in the
 ``ctl_clk`` domain, on ``scan_in[16:0]`` and ``scan_out[16:0]``. The flow
-swaps the flops to SDFH and stitches them by location at placement, which
-sets each chain's flops. Once the clock tree is built and balanced, and
-before timing repair, it orders each chain again by clock leaf: the flops of
-one leaf follow one another, the leaves come in the order of their place in
-the chain by location, and a synchronizer's first stage stays just ahead of
-its second. Neighbours on one leaf see only that leaf's skew, so shift hold
-is met by the tree rather than by buffers. On run 10's final layout, stitched
-by location only, the chains changed leaf 5,647 times where an order by leaf
-leaves 1,013, and 1,815 of the 1,822 buffers and delay cells on the shift
-paths sat between neighbours on two leaves (``make scan-leaf-report``). On
-run 08's placement and tree the order by leaf cut the global route hook's
-hold buffers from 1,378 to 991 with the same slack after repair.
+swaps the flops to SDFH and stitches them by location at placement, before
+the clock tree exists. Neighbours on one clock leaf see only that leaf's
+skew, so an order by leaf would let the tree meet shift hold rather than
+buffers. On run 10's final layout the chains changed leaf 5,647 times where
+an order by leaf leaves 1,013, and 1,815 of the 1,822 buffers and delay
+cells on the shift paths sat between neighbours on two leaves (``make
+scan-leaf-report``). An order by leaf after the tree is built
+(``flow/trials/scan_order.tcl``) cut the global route hook's hold buffers
+from 1,378 to 991 on run 08's placement, but left 285 signal pins over the
+slew limit on the routed layout after the ECO stage's edits (a flop's output then carries a long wire to
+the next leaf), so the flow does not use it yet (run 11).
 ``scan_en`` drives the SE pin of every clock gate. No chain ends on a
 synchronizer's first stage. In the RTL ``scan_out`` is tied low and
 ``scan_in`` is unread.

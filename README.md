@@ -95,19 +95,32 @@ Open, with their causes:
   global skew at FF, and the register clock-pin slew against the
   specification's 40 / 30 / 23 ps (sign-off's 60 ps at TT is met) stay open
   with it.
-* The scan chains are stitched by location, not by clock leaf. Shift hold is
-  met by repair.
-* Revision B's sample bus on A's routed layout reads -7.2 ps at B's 65%
+* The scan chains are stitched by location, not by clock leaf: on run 10's
+  final layout they change leaf 5,647 times where an order by leaf leaves
+  1,013, and 1,815 of the 1,822 cells on the shift paths sit between two
+  leaves (`make scan-leaf-report`). An order by leaf after the tree
+  (`flow/trials/scan_order.tcl`) cut the global route hook's hold buffers
+  from 1,378 to 991, but its routed layout had 285 signal pins over the
+  320 ps slew limit after the ECO stage's edits (run 11), so it was taken
+  out of the flow again; a next attempt repairs slew after the reorder.
+* Revision B's sample bus on run 10's layout reads -7.2 ps at B's 65%
   budget (`make report-revision-b`), short of the 10 ps to spare that A's
-  closure asks for. B's edits mend it with 112 resized input buffers. Its
-  cause was not traced.
-* No `make signoff` has run from an empty build folder. On this machine the
-  stages take about 2 hours from synthesis to the routed layout (run 08's
-  logs: placement 20 minutes, global routing 21, detailed routing 65), 75
-  minutes for A's ECO stage, 105 for B's (70 of them detailed routing), and
-  60 for the two sign-off runs side by side: about 6.5 hours, more than a
-  working session holds before it must land. Release 1.0 is therefore not
-  made.
+  closure asks for. B's edits mend it with 112 resized input buffers. The
+  cause is traced (the specification's Revision B section): four hold
+  buffers (121 ps at SS) on the worst input, added under A's 50% budget,
+  where hold at FF needs two, on a register clocked 42 ps before the mean.
+  Since commit 67f7773 A's ECO stage times the sample inputs at B's 65%
+  plus 10 ps; its figure on a routed layout comes from run 11.
+* Release 1.0 is not made. Run 11 ([runs/11-clean-build.rst](runs/11-clean-build.rst))
+  is `make signoff` from a fresh clone with no build folder: started at
+  commit 67f7773, it reproduced run 08's database byte for byte up to the
+  clock tree; with the order by leaf taken out, the same folder went on at
+  commit 6d80c58 from global routing, as the stages' content hashes direct.
+  Its stages take longer than a session holds before it must land (about 2
+  hours to the routed layout, 75 minutes for A's ECO stage, 105 for B's,
+  then about 70 and 90 minutes for the two sign-offs one after the other),
+  so the record says which stages it finished; the folder keeps them for
+  the next session's `make signoff` to go on from.
 * Revision B's script runs one pass of edits and a full route, then a Vt
   stage on the extracted layout; it does not repeat the pair while its
   figures differ from sign-off's.
