@@ -152,6 +152,15 @@ long wires from the pin's side. Sign-off's electrical check would have
 failed on them, so the build was stopped at 13:35, during the ECO's detailed
 route.
 
+A second trial ran the global route hook on run 08's tree with
+``repair_design`` after the reorder (``flow/trials/scan_order_hook.tcl``;
+``reports/11-trial-scan-order-repair.txt``), beside the build: placement
+estimates read 8 slew misses before the reorder, 646 after it and 1 after
+``repair_design`` (337 buffers in 123 nets). The hold repair then added 994
+buffers; setup after the hook's repair, which takes 5% of the failing
+endpoints a pass, read -12.2 ps at SS (without the reorder: +0.8 ps). It was
+not routed.
+
 Commit 6d80c58 takes the order by leaf out of the global route hook, whose
 content is then that of runs 08 to 10 again, and keeps the ECO's timing of
 the sample inputs at B's budget. ``make signoff`` went on at 13:35 in the

@@ -24,8 +24,14 @@
 # loads, can carry a long wire to the next SI, and nothing repairs slew
 # after the hook: after the routed layout's ECO edits, 285 signal pins were
 # over the 320 ps slew limit at SS, on SDFHx1 outputs with 2 to 9 loads,
-# where run 10 had none. It was taken out of the flow again. A next attempt
-# runs repair_design after the reorder.
+# where run 10 had none. It was taken out of the flow again.
+#
+# A second trial on run 08's tree (the hook with repair_design after the
+# reorder; runs/reports/11-trial-scan-order-repair.txt): placement estimates
+# read 8 slew misses before the reorder, 646 after it and 1 after
+# repair_design (337 buffers in 123 nets); the hold repair then added 994
+# buffers, and setup after the hook's capped repair read -12.2 ps at SS
+# (without the reorder: +0.8 ps), hold +8.4 ps at FF. Not routed.
 #
 # Rewrites REPORTS_DIR/scan_chains.txt, the chain list that the scan flush
 # and the floorplan checks read. Stops with an error on a chain that it
