@@ -167,3 +167,41 @@ the sample inputs at B's budget. ``make signoff`` went on at 13:35 in the
 same build folder, from a checkout moved to that commit: its content hashes
 kept synthesis to the clock tree and redid global routing and everything
 after it.
+
+The build at commit 6d80c58
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time (UTC)
+     - result
+   * - global route hook and global route
+     - 13:35 to 14:00
+     - as run 08: 1,378 hold buffers, +0.8 / +10.0 ps after repair,
+       693,762 um, no overflow
+   * - detailed route
+     - 14:00 to 15:06
+     - 0 violations, with the same violation counts at each iteration as
+       run 08's route
+   * - ECO stage, edits (round 1)
+     - 15:14 to 15:22
+     - the same lines as the trial on run 08's layout
+       (``reports/11-trial-eco-sample-budget.txt``): sample inputs at B's
+       65% + 10 ps, -15.0 ps on 105 ports before and +22.6 ps after; 748
+       cells resized (640 Vt), 16 buffers in, 3 out, 188 hold buffers;
+       +21.4 ps setup at SS, +12.0 ps hold at FF, estimated
+   * - ECO stage, detailed route
+     - from 15:22
+     - running at this record's writing
+
+What was not run
+----------------
+
+At this record's writing the ECO stage's detailed route, extraction and
+judge, A's views, revision B, B's views, both sign-offs and the project's
+checks of ``make signoff`` had not run in this build; the session had to
+land first. The folder keeps the finished stages for the next session's
+``make signoff``. CI was not run this session (its last run, at stop 13,
+took 1,062 s).

@@ -132,6 +132,17 @@ and the DRC count is the detailed router's.
      - 107,011 final, A
      - 15,767 (A)
      - `10-eco-clock-slew.rst`_
+   * - 11
+     - run 06's RTL; make signoff from an empty build folder (67f7773, then 6d80c58 from global routing)
+     - reproduce run 10 from nothing, with A's ECO timing the sample inputs at B's budget; chains by leaf tried
+     - run 08's route reproduced; ECO estimate +21.4 (routing at landing)
+     - see record
+     - +12.0 FF estimate
+     - 0
+     - 0
+     - not finished
+     - not finished
+     - `11-clean-build.rst`_
 
 .. _01-first-synthesis.rst: 01-first-synthesis.rst
 .. _02-first-placement.rst: 02-first-placement.rst
@@ -143,3 +154,4 @@ and the DRC count is the detailed router's.
 .. _08-clock-tree.rst: 08-clock-tree.rst
 .. _09-eco-full-route.rst: 09-eco-full-route.rst
 .. _10-eco-clock-slew.rst: 10-eco-clock-slew.rst
+.. _11-clean-build.rst: 11-clean-build.rst
