@@ -194,7 +194,8 @@ The build at commit 6d80c58
        +21.4 ps setup at SS, +12.0 ps hold at FF, estimated
    * - ECO stage, detailed route
      - from 15:22
-     - running at this record's writing
+     - still running at 16:23 (iterations 0 to 2: 25,444, 2,841 and 1,883
+       violations; run 10's route of the same edits had ended in 58 minutes)
 
 What was not run
 ----------------
