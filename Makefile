@@ -64,11 +64,13 @@ include formal/formal.mk
 include eco/revision_b.mk
 
 # Sign-off: the command on both revisions' final layouts, then the project's
-# own checks. Revision B is built first, and the two sign-off runs go one
-# after the other: side by side at 6 jobs each (run 10), the machine ran out
-# of its 47 GB and the kernel stopped B's run. Every check runs, and the target
-# fails if any of them failed or if a sign-off verdict is anything but
-# SIGNOFF PASS.
+# own checks. A is signed off first, then revision B is built and signed off:
+# A's verdict comes about three hours sooner than with B built first, and a
+# build cut short after A's sign-off keeps it. Nothing runs beside a sign-off
+# run: side by side at 6 jobs each (run 10), two sign-off runs took the
+# machine past its 47 GB and the kernel stopped B's run, and B's detailed
+# route alone peaks near 38 GB. Every check runs, and the target fails if any
+# of them failed or if a sign-off verdict is anything but SIGNOFF PASS.
 SIGNOFF_JOBS ?= 8
 
 # scan-flush-b: the chains of revision B's final netlist
@@ -78,9 +80,10 @@ scan-flush-b: $(FLOW_STAMPS)/revb_vt.done
 .PHONY: signoff scan-flush-b
 signoff: gds views-a
 	@status=0; built_b=1; mkdir -p $(BUILD)/logs; \
-	$(MAKE) --no-print-directory views-b VIEWS_B_LAYOUT=$(FLOW_STAMPS)/revb_vt.done || { status=1; built_b=0; }; \
 	rm -f $(BUILD)/logs/signoff_che.log $(BUILD)/logs/signoff_che_b.log; \
 	$(SIGNOFF) run signoff/che.toml -j $(SIGNOFF_JOBS) --record > $(BUILD)/logs/signoff_che.log 2>&1; \
+	echo "signoff: che: $$(tail -n 1 $(BUILD)/logs/signoff_che.log)"; \
+	$(MAKE) --no-print-directory views-b VIEWS_B_LAYOUT=$(FLOW_STAMPS)/revb_vt.done || { status=1; built_b=0; }; \
 	if [ $$built_b -eq 1 ]; then \
 	  $(SIGNOFF) run signoff/che_b.toml -j $(SIGNOFF_JOBS) --record > $(BUILD)/logs/signoff_che_b.log 2>&1; \
 	else echo "signoff: revision B was not built, so che_b is not signed off"; fi; \
