@@ -73,8 +73,9 @@ the top-level testbench with coverage and mutants in CI, the constraints of
 both revisions, the flow from synthesis to GDS with scripted floorplan, pins,
 power grid, scan, clock tree, routing and ECO stages, revision B's ECO with
 its frozen check, the hand-off views of both revisions (`make views`), and
-`make signoff`, which builds both revisions, signs them off side by side and
-runs the project's own checks. The RTL is frozen as of commit f5bd366 (see
+`make signoff`, which builds revision A, signs it off, then builds revision B
+and signs it off, one run after the other, and runs the project's own
+checks. The RTL is frozen as of commit f5bd366 (see
 the specification's RTL freeze section). Each of the three surviving control
 mutants is proved equivalent at its unit's outputs, with the steps of the
 argument that are read from the RTL listed in `formal/mutants.rst`. CI
