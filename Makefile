@@ -64,9 +64,10 @@ include formal/formal.mk
 include eco/revision_b.mk
 
 # Sign-off: the command on both revisions' final layouts, then the project's
-# own checks. A is signed off first, then revision B is built and signed off:
-# A's verdict comes about three hours sooner than with B built first, and a
-# build cut short after A's sign-off keeps it. Nothing runs beside a sign-off
+# own checks. A is signed off first and A's own checks follow at once, then
+# revision B is built, signed off and checked: A's verdict and checks come
+# about three hours sooner than with B built first, and a build cut short
+# after them keeps them. Nothing runs beside a sign-off
 # run: side by side at 6 jobs each (run 10), two sign-off runs took the
 # machine past its 47 GB and the kernel stopped B's run, and B's detailed
 # route alone peaks near 38 GB. Every check runs, and the target fails if any
@@ -83,6 +84,19 @@ signoff: gds views-a
 	rm -f $(BUILD)/logs/signoff_che.log $(BUILD)/logs/signoff_che_b.log; \
 	$(SIGNOFF) run signoff/che.toml -j $(SIGNOFF_JOBS) --record > $(BUILD)/logs/signoff_che.log 2>&1; \
 	echo "signoff: che: $$(tail -n 1 $(BUILD)/logs/signoff_che.log)"; \
+	if ! tail -n 1 $(BUILD)/logs/signoff_che.log | grep -q "SIGNOFF PASS"; then status=1; fi; \
+	$(MAKE) --no-print-directory scan-flush-final || status=1; \
+	bash scripts/reset_xcheck.sh || status=1; \
+	$(MAKE) --no-print-directory check-final || status=1; \
+	$(MAKE) --no-print-directory check-final-bad || status=1; \
+	$(MAKE) --no-print-directory clock-report || status=1; \
+	$(MAKE) --no-print-directory clock-report-bad || status=1; \
+	$(MAKE) --no-print-directory clock-report-pending-bad || status=1; \
+	$(MAKE) --no-print-directory eco-check-bad || status=1; \
+	$(MAKE) --no-print-directory scan-leaf-report || status=1; \
+	$(MAKE) --no-print-directory report-revision-b || status=1; \
+	if [ $$status -eq 0 ]; then echo "signoff: revision A signed off and its own checks passed"; \
+	else echo "signoff: revision A: a check failed"; fi; \
 	$(MAKE) --no-print-directory views-b VIEWS_B_LAYOUT=$(FLOW_STAMPS)/revb_vt.done || { status=1; built_b=0; }; \
 	if [ $$built_b -eq 1 ]; then \
 	  $(SIGNOFF) run signoff/che_b.toml -j $(SIGNOFF_JOBS) --record > $(BUILD)/logs/signoff_che_b.log 2>&1; \
@@ -93,19 +107,9 @@ signoff: gds views-a
 	  if ! tail -n 1 $$log 2>/dev/null | grep -q "SIGNOFF PASS"; then \
 	    echo "signoff: $$name is not signed off"; status=1; fi; \
 	done; \
-	$(MAKE) --no-print-directory scan-flush-final || status=1; \
 	$(MAKE) --no-print-directory scan-flush-b || status=1; \
-	bash scripts/reset_xcheck.sh || status=1; \
-	$(MAKE) --no-print-directory check-final || status=1; \
-	$(MAKE) --no-print-directory check-final-bad || status=1; \
-	$(MAKE) --no-print-directory clock-report || status=1; \
-	$(MAKE) --no-print-directory clock-report-bad || status=1; \
-	$(MAKE) --no-print-directory clock-report-pending-bad || status=1; \
-	$(MAKE) --no-print-directory eco-check-bad || status=1; \
 	$(MAKE) --no-print-directory check-frozen-b || status=1; \
 	$(MAKE) --no-print-directory check-frozen-b-bad || status=1; \
-	$(MAKE) --no-print-directory scan-leaf-report || status=1; \
-	$(MAKE) --no-print-directory report-revision-b || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: a check failed"; fi; \
 	exit $$status
 
