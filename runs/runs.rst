@@ -144,6 +144,18 @@ and the DRC count is the detailed router's.
      - not finished
      - `11-clean-build.rst`_
 
+   * - 12
+     - run 06's RTL; make signoff from an empty build folder (de2f28e), A signed off before B is built
+     - reproduce run 10 after the machine was replaced; third order-by-leaf trial at the hook (not routed)
+     - +0.8 placed; ECO estimate +21.4 (stopped in the ECO's route by a restart)
+     - see record
+     - +12.0 FF estimate
+     - 0
+     - 0
+     - not finished
+     - not finished
+     - `12-release-build.rst`_
+
 .. _01-first-synthesis.rst: 01-first-synthesis.rst
 .. _02-first-placement.rst: 02-first-placement.rst
 .. _03-reset-fanout.rst: 03-reset-fanout.rst
@@ -155,3 +167,4 @@ and the DRC count is the detailed router's.
 .. _09-eco-full-route.rst: 09-eco-full-route.rst
 .. _10-eco-clock-slew.rst: 10-eco-clock-slew.rst
 .. _11-clean-build.rst: 11-clean-build.rst
+.. _12-release-build.rst: 12-release-build.rst
