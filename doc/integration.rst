@@ -21,7 +21,8 @@ Signal pins
 -----------
 
 Each group is spread evenly over the span given. Positions are the pin
-centers of run 10's layout, which ``che_pins.csv`` lists pin by pin.
+centers of run 13's layout (the same as run 10's), which ``che_pins.csv``
+lists pin by pin.
 
 .. list-table::
    :header-rows: 1
@@ -108,7 +109,7 @@ high during scan shift.
 
 The timing models count the block's clock tree from an ideal edge at its
 clock pins. The mean clock arrival at the block's registers, measured in the
-sessions that wrote run 10's models (revision A after the ECO stage), is:
+sessions that wrote run 13's models (revision A after the ECO stage), is:
 
 .. list-table::
    :header-rows: 1
@@ -118,19 +119,19 @@ sessions that wrote run 10's models (revision A after the ECO stage), is:
      - TT (ps)
      - FF (ps)
    * - ``clk``
-     - 334.1
-     - 258.0
-     - 217.2
+     - 334.5
+     - 258.2
+     - 217.4
    * - ``ctl_clk``
-     - 48.3
-     - 38.2
-     - 32.9
+     - 48.0
+     - 37.9
+     - 32.6
 
 To line the block's registers up with your own, your tree must reach the
 ``clk`` pin earlier than your registers by about this insertion delay. The
 models also give the shortest and longest paths of the block's tree on each
 clock pin (``min_clock_tree_path`` and ``max_clock_tree_path``), 298 to
-386 ps on ``clk`` at SS in run 10, for a tree builder that reads them.
+386 ps on ``clk`` at SS in run 13, for a tree builder that reads them.
 
 Port budgets
 ------------
@@ -233,8 +234,9 @@ them and from which layout, so a reader of the pin table must skip one line
 before the column names. ``make views-update-a`` (or ``-b``) copies the
 built files there, and sign-off's ``rebuilt`` check fails while they differ
 from the views built from the layout of record. The committed views of
-revision A are run 10's, written from the ECO stage's layout, and those of
-revision B are run 10's, written from B's layout after its Vt swaps.
+revision A are run 13's, written from the ECO stage's layout, and those of
+revision B are run 10's, written from B's layout after its Vt swaps on run
+10's layout of A.
 
 Timing models
 -------------
@@ -256,8 +258,9 @@ input to an output. The scan inputs keep their arcs in the functional mode,
 because holding ``scan_en`` low does not remove the scan flops' setup and hold
 checks, so the models also carry the scan paths for scan shift at the top.
 
-Some arcs of run 10's models, at 4 fF on the outputs, as
-``scripts/view_arcs.py`` prints them (SS / TT / FF, in ps):
+Some arcs of the committed models, at 4 fF on the outputs, as
+``scripts/view_arcs.py`` prints them (SS / TT / FF, in ps; revision A from
+run 13, revision B from run 10):
 
 .. list-table::
    :header-rows: 1
@@ -266,19 +269,19 @@ Some arcs of run 10's models, at 4 fF on the outputs, as
      - revision A
      - revision B
    * - ``clk`` to ``ang_data``, ``ang_valid``, latest
-     - 517.7 / 383.1 / 310.7
+     - 519.3 / 384.3 / 311.6
      - 525.3 / 388.9 / 315.1
    * - ``smp_data`` setup to ``clk``, largest
-     - -134.9 / -127.0 / -119.4
+     - -168.2 / -145.0 / -129.5
      - -147.4 / -133.1 / -120.5
    * - ``smp_data`` hold to ``clk``, largest
-     - 249.8 / 200.3 / 175.2
+     - 249.8 / 200.4 / 175.2
      - 249.8 / 200.3 / 175.2
    * - ``ang_ready`` setup to ``clk``
-     - -7.8 / -29.8 / -40.5
+     - -6.0 / -28.8 / -41.5
      - -6.8 / -25.9 / -37.0
    * - ``ang_ready`` hold to ``clk``
-     - 240.7 / 197.2 / 176.2
+     - 241.5 / 197.3 / 176.3
      - 233.0 / 187.8 / 167.5
 
 Estimates
