@@ -156,6 +156,18 @@ and the DRC count is the detailed router's.
      - not finished
      - `12-release-build.rst`_
 
+   * - 13
+     - run 06's RTL; make signoff from an empty build folder (b6a723a, sign-off at 0d49433)
+     - A built, ECO'd, signed off SIGNOFF PASS and checked; B's build cut by the landing
+     - +1.3 SS routed, A
+     - see record
+     - +7.3 FF routed, A
+     - 0
+     - 0
+     - 107,011 final, A
+     - 15,771 (A)
+     - `13-release-build.rst`_
+
 .. _01-first-synthesis.rst: 01-first-synthesis.rst
 .. _02-first-placement.rst: 02-first-placement.rst
 .. _03-reset-fanout.rst: 03-reset-fanout.rst
@@ -168,3 +180,4 @@ and the DRC count is the detailed router's.
 .. _10-eco-clock-slew.rst: 10-eco-clock-slew.rst
 .. _11-clean-build.rst: 11-clean-build.rst
 .. _12-release-build.rst: 12-release-build.rst
+.. _13-release-build.rst: 13-release-build.rst

@@ -1,18 +1,18 @@
 name,figure,value
 che,bench_latency_cycles,61396
-che,cell_area_um2,15766.6
+che,cell_area_um2,15771.2
 che,core_area_um2,56459.4
 che,die_area_um2,57494.8
 che,excepted_endpoints,320
 che,exceptions,14
-che,hold_slack_ns,0.00731
+che,hold_slack_ns,0.007255
 che,max_delays_ns,0.852
 che,period_ns,0.852
-che,power_mw,83.3768
-che,setup_slack_ns,0.005633
+che,power_mw,83.4844
+che,setup_slack_ns,0.001323
 che,synth_cells,106611
 che,timed_endpoints,58452
-che,wire_length_um,516103
+che,wire_length_um,516110
 che_b,bench_latency_cycles,61396
 che_b,cell_area_um2,15771
 che_b,core_area_um2,56459.4

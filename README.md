@@ -11,59 +11,59 @@ angles per bin on a 64-bit valid/ready bus. It is one flat block in ASAP7 at
 [doc/interface.rst](doc/interface.rst), and the review of the plan is in
 [doc/design_review.rst](doc/design_review.rst).
 
-![routed layout](runs/img/routed-10.png)
+![routed layout](runs/img/routed-13.png)
 
 Both revisions are routed, with a GDS. Revision A's layout of record is
-run 10's ([runs/10-eco-clock-slew.rst](runs/10-eco-clock-slew.rst)): the
-frozen RTL of commit f5bd366, run 08's placement, clock tree and routing,
-and the ECO stage of commit a77f711 run by `make eco`, which met every
-corner and mode of the extracted layout in one round routed in full.
-Revision A is signed off: SIGNOFF PASS. Revision B is the scripted ECO of
-`eco/` on that layout: the angle bus moved to the north edge, 112 buffers
+run 13's ([runs/13-release-build.rst](runs/13-release-build.rst)): `make
+signoff` from a fresh clone with an empty build folder built it from the
+frozen RTL of commit f5bd366 through the ECO stage, which now times the
+sample inputs at B's budget, and signed it off: **SIGNOFF PASS** (commit
+0d49433), with every one of A's own checks passing in the same run.
+Revision B's layout of record is still run 10's: the scripted ECO of `eco/`
+on run 10's layout of A (the angle bus moved to the north edge, 112 buffers
 resized and 15 cells swapped to SLVT, with no flop, clock cell or SRAM
-changed. Revision B is signed off: SIGNOFF PASS at its own budgets.
+changed), signed off SIGNOFF PASS at its own budgets. B has not yet been
+built on run 13's layout, and release 1.0 is not made.
 
 ## Targets and results
 
-The figures come from run 10. Revision A's sign-off is the run that `make
-signoff` made at commit 2180af3 on run 10's build folder (`signoff run
-signoff/che.toml -j 6 --record`; A's ECO stage and B's ECO and views had been
-built by make earlier in the same session), followed by the project's own
-checks, which all passed. `make signoff` started B's sign-off beside A's;
-the kernel's out-of-memory killer stopped it after about ten minutes, so
-`make signoff` failed on it, and B's figures come from the same command run
-alone on the same layout (`signoff run signoff/che_b.toml -j 4 --record`).
-`make signoff` now runs the two one after the other. Run 09 is named where a
+Revision A's figures come from run 13: `make signoff` at commit 0d49433 on
+the build that it made from an empty folder (`signoff run signoff/che.toml
+-j 8 --record`, then A's own checks). Revision B's come from run 10, on run
+10's layout of A: its sign-off is `signoff run signoff/che_b.toml -j 4
+--record`, run alone after run 10's `make signoff` had started it beside
+A's and the kernel's out-of-memory killer had stopped it (`make signoff`
+now runs the two one after the other). Earlier runs are named where a
 figure changed.
 
-| target | goal | revision A (run 10) | revision B (run 10) | status |
+| target | goal | revision A (run 13) | revision B (run 10) | status |
 |---|---|---|---|---|
-| setup, signed off, SS | slack >= 0 | +5.6 ps (run 09: +6.1 ps in two ECO rounds) | +7.1 ps (func_b; after routing -4.8 ps, mended by 15 Vt swaps) | met |
-| hold, signed off, SS / TT / FF | slack >= 0 | +16.9 / +11.0 / +7.3 ps | +17.6 / +11.6 / +7.3 ps | met |
-| clock-pin slew at TT (sign-off) | at most 60 ps | 49.6 ps, none of 14,264 pins over (run 09: 66.3 ps, 3 over) | 50.9 ps, none over | met |
-| port register skew | within 42.6 ps of the mean arrival | 27.3 ps | 27.5 ps | met |
+| setup, signed off, SS | slack >= 0 | +1.3 ps (run 10: +5.6 ps) | +7.1 ps (func_b; after routing -4.8 ps, mended by 15 Vt swaps) | met |
+| hold, signed off, SS / TT / FF | slack >= 0 | +16.5 / +10.7 / +7.3 ps | +17.6 / +11.6 / +7.3 ps | met |
+| clock-pin slew at TT (sign-off) | at most 60 ps | 50.2 ps, none of 14,264 pins over (run 09: 66.3 ps, 3 over) | 50.9 ps, none over | met |
+| port register skew | within 42.6 ps of the mean arrival | 27.5 ps | 27.5 ps | met |
 | slew, capacitance, port buffers | within the limits, a buffer at every port | met | met | met |
-| sample bus at B's 65% | slack >= 0 in B; +10 ps on A's routed layout | -7.2 ps setup at SS, +14.5 ps hold at FF on A's layout (`make report-revision-b`) | met in B's sign-off, see setup (112 input buffers resized) | A: open, B: met |
-| angle bus at 55% and `ang_ready` at 45%, pins north | slack >= 10 ps on A's layout | +189.4 / +31.0 ps setup, +44.2 / +11.2 ps hold | met in B's sign-off (`ang_ready` after 15 Vt swaps) | met |
-| clock insertion delay, SS / FF (specification) | 280 / 185 ps | 407.4 / 265.5 ps (run 09: 473.3 / 294.2) | A's tree, frozen | open (`flow/clock_pending.tcl`) |
-| clock skew, SS / FF (specification) | 85 / 50 ps | 68.8 / 58.8 ps (run 09: 134.6 / 87.6) | A's tree, frozen | SS met, FF open |
-| unit skew, SS / FF (specification) | 50 / 30 ps | 59.1 / 46.4 ps worst (`u_capture` / `u_correlator`); four units over at FF, three at SS | A's tree, frozen | open |
-| clock-pin slew, SS / TT / FF (specification) | 40 / 30 / 23 ps | registers 57.3 / 49.6 / 47.9 ps; SRAMs 27.3 / 20.0 / 16.2 ps (run 09: 125.2 ps at SS) | A's tree, frozen | registers open, SRAMs met |
+| sample bus at B's 65% | slack >= 0 in B; +10 ps on A's routed layout | +33.2 ps setup at SS, +13.7 ps hold at FF on A's routed layout (`make report-revision-b`; run 10: -7.2 ps) | met in B's sign-off, see setup (112 input buffers resized) | met |
+| angle bus at 55% and `ang_ready` at 45%, pins north | slack >= 10 ps on A's layout | +185.9 / +30.9 ps setup, +44.9 / +10.5 ps hold | met in B's sign-off (`ang_ready` after 15 Vt swaps) | met |
+| clock insertion delay, SS / FF (specification) | 280 / 185 ps | 407.5 / 265.5 ps (run 09: 473.3 / 294.2) | A's tree, frozen | open (`flow/clock_pending.tcl`) |
+| clock skew, SS / FF (specification) | 85 / 50 ps | 68.8 / 58.5 ps (run 09: 134.6 / 87.6) | A's tree, frozen | SS met, FF open |
+| unit skew, SS / FF (specification) | 50 / 30 ps | 59.0 / 46.3 ps worst (`u_capture` / `u_correlator`); four units over at FF, three at SS | A's tree, frozen | open |
+| clock-pin slew, SS / TT / FF (specification) | 40 / 30 / 23 ps | registers 56.4 / 50.2 / 48.4 ps; SRAMs met (run 10: 27.3 / 20.0 / 16.2 ps; run 09: 125.2 ps at SS) | A's tree, frozen | registers open, SRAMs met |
 | latency, last CEF chip to last angle word | 70,000 cycles | 61,396 cycles | 61,396 cycles (bench on B's netlist) | met |
 | changed instances, B against A | at most 1,500 | | 144 (sign-off's `frozen` figures: 127 resized, 17 moved, none added or removed) | met |
 | flops, clock cells, SRAMs in B | unchanged | | 15,391 compared, 0 changed (`make check-frozen-b`); sign-off's `frozen` passes | met |
 | placed cells | about 105,000, at most 210,000 | 107,011 | 107,011 (none added or removed) | met |
 | die area | at most 57,500 um2 | 57,494.8 um2 (219.078 x 262.44 um) | the same outline | met |
-| SLVT share | at most 32% of cells | 8.6% | 8.7% (9,339 SLVT cells counted in B's netlist) | met |
+| SLVT share | at most 32% of cells | 9.2% | 8.7% (9,339 SLVT cells counted in B's netlist) | met |
 | scan chains | 16 clk within 2%, 1 ctl_clk, flushed | flush passes on all 17 chains of the final netlist | flush passes on all 17 chains of B's netlist | met |
 | four-state reset simulation | no unknown control output | passes | RTL check, same RTL | met |
 | DRC, LVS | clean | pass (SRAMs as LEF black boxes) | pass | met |
-| static IR drop, power | 3% per rail | 1.55%, 83.4 mW | 1.55%, 83.4 mW | met |
+| static IR drop, power | 3% per rail | 1.55%, 83.5 mW | 1.55%, 83.4 mW | met |
 | bench, gatesim | every run passes | 16 of 16, 24 of 24 | 16 of 16, 24 of 24 (on B's netlist) | met |
 | mutants | 26 of 30, 14 of 20 | pass | pass | met |
 | equivalence, crossings | pass | pass | pass | met |
-| CI time | under 20 minutes | 1,099 s, the CI run of the last landing (stop 12) | | met |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (`make signoff`) | SIGNOFF PASS, 30 checks passed (`signoff run signoff/che_b.toml -j 4 --record`, alone after `make signoff`'s run was killed) | met |
+| CI time | under 20 minutes | 1,001 s, the CI run of the last landing (stop 14) | | met |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, lock N/A outside the usual checkout (`make signoff` from an empty build folder) | SIGNOFF PASS, 30 checks passed (`signoff run signoff/che_b.toml -j 4 --record`, alone after `make signoff`'s run was killed) | met |
 
 ## Status
 
@@ -73,13 +73,16 @@ the top-level testbench with coverage and mutants in CI, the constraints of
 both revisions, the flow from synthesis to GDS with scripted floorplan, pins,
 power grid, scan, clock tree, routing and ECO stages, revision B's ECO with
 its frozen check, the hand-off views of both revisions (`make views`), and
-`make signoff`, which builds revision A, signs it off, then builds revision B
-and signs it off, one run after the other, and runs the project's own
-checks. The RTL is frozen as of commit f5bd366 (see
+`make signoff`, which builds revision A, signs it off and runs A's own
+checks, then builds revision B, signs it off and runs B's checks, one run
+after the other. The RTL is frozen as of commit f5bd366 (see
 the specification's RTL freeze section). Each of the three surviving control
 mutants is proved equivalent at its unit's outputs, with the steps of the
 argument that are read from the RTL listed in `formal/mutants.rst`. CI
-installs what it needs; the last landing's CI run passed in 1,099 s.
+installs what it needs; the last landing's CI run passed in 1,001 s.
+Revision B's bus budgets on A's routed layout meet with the 10 ps to spare
+that A's closure asks for (run 13: the sample bus at B's 65% +33.2 ps
+setup at SS and +13.7 ps hold at FF).
 
 Open, with their causes:
 
@@ -99,29 +102,30 @@ Open, with their causes:
 * The scan chains are stitched by location, not by clock leaf: on run 10's
   final layout they change leaf 5,647 times where an order by leaf leaves
   1,013, and 1,815 of the 1,822 cells on the shift paths sit between two
-  leaves (`make scan-leaf-report`). An order by leaf after the tree
-  (`flow/trials/scan_order.tcl`) cut the global route hook's hold buffers
-  from 1,378 to 991, but its routed layout had 285 signal pins over the
-  320 ps slew limit after the ECO stage's edits (run 11), so it was taken
-  out of the flow again; a next attempt repairs slew after the reorder.
-* Revision B's sample bus on run 10's layout reads -7.2 ps at B's 65%
-  budget (`make report-revision-b`), short of the 10 ps to spare that A's
-  closure asks for. B's edits mend it with 112 resized input buffers. The
-  cause is traced (the specification's Revision B section): four hold
-  buffers (121 ps at SS) on the worst input, added under A's 50% budget,
-  where hold at FF needs two, on a register clocked 42 ps before the mean.
-  Since commit 67f7773 A's ECO stage times the sample inputs at B's 65%
-  plus 10 ps; its figure on a routed layout comes from run 11.
-* Release 1.0 is not made. Run 11 ([runs/11-clean-build.rst](runs/11-clean-build.rst))
-  is `make signoff` from a fresh clone with no build folder: started at
-  commit 67f7773, it reproduced run 08's database byte for byte up to the
-  clock tree; with the order by leaf taken out, the same folder went on at
-  commit 6d80c58 from global routing, as the stages' content hashes direct.
-  Its stages take longer than a session holds before it must land (about 2
-  hours to the routed layout, 75 minutes for A's ECO stage, 105 for B's,
-  then about 70 and 90 minutes for the two sign-offs one after the other),
-  so the record says which stages it finished; the folder keeps them for
-  the next session's `make signoff` to go on from.
+  leaves (`make scan-leaf-report`). Three attempts at an order by leaf in the
+  global route hook have not reached the flow. The first (run 11) cut the
+  hook's hold buffers from 1,378 to 991, but its routed layout had 285
+  signal pins over the 320 ps slew limit after the ECO stage's edits. The
+  second added `repair_design` after the order and read -12.2 ps of setup
+  at SS after the hook's hold repair. The third (run 12,
+  `flow/trials/scan_order_hook3.tcl` and
+  `flow/trials/scan_order_setup_after_hold.tcl`) adds a setup pass and a
+  hold pass after the hold repair and matches the flow's placement
+  estimates (+0.8 ps setup at SS, +10.1 ps hold at FF) with 1,005 hold
+  buffers in place of 1,378, but was not routed, so its routed slew is not
+  measured. The item stays open with that trial as its best figure; the
+  flow keeps the order by location.
+* Release 1.0 is not made. Runs 11, 12 and 13 are `make signoff` from a
+  fresh clone with no build folder; the machine was replaced after runs 11
+  and 12, taking `/var/cache` and their folders with it. The whole target
+  takes about 8.5 hours here (about 2 hours to the routed layout, 85
+  minutes for A's ECO stage, 62 minutes for A's sign-off and 12 for A's
+  checks, then about 105 minutes for B's build and 90 for B's sign-off),
+  longer than a session holds before it must land. Run 13 reached A's
+  verdict, SIGNOFF PASS, and A's checks, all passing; B's part did not run
+  to its end. The committed views of B are run 10's, made on run 10's
+  layout of A, so B's `rebuilt` check will fail on a B built on run 13's
+  layout until `make views-update-b` copies its views.
 * Revision B's script runs one pass of edits and a full route, then a Vt
   stage on the extracted layout; it does not repeat the pair while its
   figures differ from sign-off's.
@@ -183,7 +187,7 @@ Other targets:
 | `make bench` | `signoff run signoff/che.toml --only lock,design,bench` |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final`, `make eco`, `make gds` | the flow stages, each saved as a database under `build/flow` and redone when its inputs' content changes; the ECO stage works on the routed database (`flow/eco.tcl`: port buffers, clock-pin slew, the sample inputs' hold buffers, port register skew, setup and hold repair; `flow/eco_route.tcl`: detailed routing), and the GDS is streamed from its layout |
 | `make flow-report` | placed timing, cell counts, SLVT share, revision B's bus slack and the layout picture |
-| `make signoff` | builds both revisions to GDS with their views, runs `signoff run signoff/che.toml --record` and then `signoff run signoff/che_b.toml --record` (8 jobs each), then the project's own checks: the scan flush through all 17 chains of each revision's final netlist, the four-state reset simulation, the floorplan, pin, SLVT and cell-count targets on the final layout (and the same on a bad layout, which must fail), the clock tree report against the specification's targets with its open rows (and two bad inputs, which must fail), the ECO judge's bad inputs, and B's frozen check (and its bad input); it fails if any of them fails or if a verdict is not SIGNOFF PASS |
+| `make signoff` | builds revision A to GDS with its views and runs `signoff run signoff/che.toml --record` and A's own checks, then builds revision B with its views and runs `signoff run signoff/che_b.toml --record` (8 jobs each) and B's checks. The checks: the scan flush through all 17 chains of each revision's final netlist, the four-state reset simulation, the floorplan, pin, SLVT and cell-count targets on the final layout (and the same on a bad layout, which must fail), the clock tree report against the specification's targets with its open rows (and two bad inputs, which must fail), the ECO judge's bad inputs, and B's frozen check (and its bad input); it fails if any of them fails or if a verdict is not SIGNOFF PASS |
 | `make scan-flush`, `make scan-flush-bad` | the scan flush on the placed database, and on a chain list one flop short and a netlist with a cut chain, which must fail |
 | `make clock-report`, `make clock-report-bad`, `make clock-report-pending-bad` | the clock tree against the specification's targets at SS, TT and FF, with the open rows of `flow/clock_pending.tcl`; the same against impossible targets, and with a row whose target is met, both of which must fail |
 | `make views` | the hand-off views of both revisions (GDS, netlist, LEF, Liberty at SS/TT/FF, SPEF, SDCs, pin table) |
