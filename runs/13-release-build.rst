@@ -196,13 +196,16 @@ layout, halved).
 What was not run
 ----------------
 
-Revision B was not finished on this layout: ``make signoff`` went on to
-B's edits at 01:28, and B's routing, views, sign-off and checks, about 3.5
-hours, could not end before the session had to land; the session's end
-stops the build. The
+Revision B was not built on this layout: ``make signoff`` went on to B's
+edits at 01:28 and was stopped a minute later, because B's routing, views,
+sign-off and checks, about 3.5 hours, could not end before the session had
+to land, and CI was to run on the landing commit on an idle machine. The
 build folder keeps every finished stage for ``make signoff`` in a later
 session, if the machine keeps ``/var/cache``. CI ran once this session, at
 commit 764f39c, in a clean clone with an empty HOME, beside the build at 4
 flow threads and 3 signoff jobs (``CI_CORES=4 CI_SIGNOFF_CORES=3``, niced):
-it passed in 21 minutes 57 seconds. That time is not the CI figure of
-record, since the run shared the machine and was given fewer threads.
+it passed in 21 minutes 57 seconds, a time that does not count, since the
+run shared the machine and was given fewer threads. CI ran again at commit
+0d31a32 (this record's first version) in a clean clone with an empty HOME,
+alone on the machine at its own thread counts: it passed in 16 minutes 46
+seconds (1,006 s).
