@@ -62,7 +62,7 @@ figure changed.
 | bench, gatesim | every run passes | 16 of 16, 24 of 24 | 16 of 16, 24 of 24 (on B's netlist) | met |
 | mutants | 26 of 30, 14 of 20 | pass | pass | met |
 | equivalence, crossings | pass | pass | pass | met |
-| CI time | under 20 minutes | 1,001 s, the CI run of the last landing (stop 14) | | met |
+| CI time | under 20 minutes | 1,006 s, `.ci/run` on a clean clone of commit 0d31a32 with an empty HOME, alone on the machine (run 13's record); the last landing's CI run took 1,001 s | | met |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, lock N/A outside the usual checkout (`make signoff` from an empty build folder) | SIGNOFF PASS, 30 checks passed (`signoff run signoff/che_b.toml -j 4 --record`, alone after `make signoff`'s run was killed) | met |
 
 ## Status
