@@ -235,8 +235,8 @@ before the column names. ``make views-update-a`` (or ``-b``) copies the
 built files there, and sign-off's ``rebuilt`` check fails while they differ
 from the views built from the layout of record. The committed views of
 revision A are run 13's, written from the ECO stage's layout, and those of
-revision B are run 10's, written from B's layout after its Vt swaps on run
-10's layout of A.
+revision B are run 14's, written from B's layout after its Vt swaps on run
+13's layout of A.
 
 Timing models
 -------------
@@ -260,7 +260,7 @@ checks, so the models also carry the scan paths for scan shift at the top.
 
 Some arcs of the committed models, at 4 fF on the outputs, as
 ``scripts/view_arcs.py`` prints them (SS / TT / FF, in ps; revision A from
-run 13, revision B from run 10):
+run 13, revision B from run 14):
 
 .. list-table::
    :header-rows: 1
@@ -270,19 +270,19 @@ run 13, revision B from run 10):
      - revision B
    * - ``clk`` to ``ang_data``, ``ang_valid``, latest
      - 519.3 / 384.3 / 311.6
-     - 525.3 / 388.9 / 315.1
+     - 525.2 / 388.7 / 314.8
    * - ``smp_data`` setup to ``clk``, largest
      - -168.2 / -145.0 / -129.5
-     - -147.4 / -133.1 / -120.5
+     - -168.2 / -145.0 / -129.4
    * - ``smp_data`` hold to ``clk``, largest
      - 249.8 / 200.4 / 175.2
-     - 249.8 / 200.3 / 175.2
+     - 249.8 / 200.4 / 175.2
    * - ``ang_ready`` setup to ``clk``
      - -6.0 / -28.8 / -41.5
-     - -6.8 / -25.9 / -37.0
+     - -6.1 / -25.3 / -36.5
    * - ``ang_ready`` hold to ``clk``
      - 241.5 / 197.3 / 176.3
-     - 233.0 / 187.8 / 167.5
+     - 233.1 / 188.4 / 166.2
 
 Estimates
 ---------
