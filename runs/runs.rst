@@ -168,6 +168,18 @@ and the DRC count is the detailed router's.
      - 15,771 (A)
      - `13-release-build.rst`_
 
+   * - 14
+     - run 06's RTL; B's ECO on run 13's layout, then make signoff in run 13's folder (5466e74)
+     - B built and both revisions signed off SIGNOFF PASS with every project check; make signoff exited 0
+     - +5.5 SS routed, B
+     - see record
+     - +7.3 FF routed, B
+     - 0
+     - 0
+     - 107,011 final, B (17 Vt swaps)
+     - 15,771 (B)
+     - `14-revision-b.rst`_
+
 .. _01-first-synthesis.rst: 01-first-synthesis.rst
 .. _02-first-placement.rst: 02-first-placement.rst
 .. _03-reset-fanout.rst: 03-reset-fanout.rst
@@ -181,3 +193,4 @@ and the DRC count is the detailed router's.
 .. _11-clean-build.rst: 11-clean-build.rst
 .. _12-release-build.rst: 12-release-build.rst
 .. _13-release-build.rst: 13-release-build.rst
+.. _14-revision-b.rst: 14-revision-b.rst

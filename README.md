@@ -19,51 +19,62 @@ signoff` from a fresh clone with an empty build folder built it from the
 frozen RTL of commit f5bd366 through the ECO stage, which now times the
 sample inputs at B's budget, and signed it off: **SIGNOFF PASS** (commit
 0d49433), with every one of A's own checks passing in the same run.
-Revision B's layout of record is still run 10's: the scripted ECO of `eco/`
-on run 10's layout of A (the angle bus moved to the north edge, 112 buffers
-resized and 15 cells swapped to SLVT, with no flop, clock cell or SRAM
-changed), signed off SIGNOFF PASS at its own budgets. B has not yet been
-built on run 13's layout, and release 1.0 is not made.
+Revision B's layout of record is run 14's
+([runs/14-revision-b.rst](runs/14-revision-b.rst)): the scripted ECO of
+`eco/` on run 13's layout of A (the angle bus moved to the north edge and
+17 cells swapped to SLVT, with no flop, clock cell or SRAM changed). In the
+same build folder, `make signoff` at commit 5466e74 then signed off both
+revisions, **SIGNOFF PASS che** and **SIGNOFF PASS che_b**, ran every one of
+the project's own checks for both, and exited 0.
+
+Release 1.0 is this landing's commit, with one plain limit: that build
+folder was begun empty by `make signoff` (run 13) and `make signoff` was
+started in it three times, at commits b6a723a, 0d49433 and 5466e74, after
+the committed views of A and then of B were found stale and were copied
+from the build; B's build and views ran as `make views-b` between the
+second and the third start. No stage input changed between them, so the
+content hashes kept every stage. One uninterrupted `make signoff` from an
+empty folder, about 8 hours here, has not been run: it does not fit in a
+session, which must land within six hours.
 
 ## Targets and results
 
 Revision A's figures come from run 13: `make signoff` at commit 0d49433 on
 the build that it made from an empty folder (`signoff run signoff/che.toml
--j 8 --record`, then A's own checks). Revision B's come from run 10, on run
-10's layout of A: its sign-off is `signoff run signoff/che_b.toml -j 4
---record`, run alone after run 10's `make signoff` had started it beside
-A's and the kernel's out-of-memory killer had stopped it (`make signoff`
-now runs the two one after the other). Earlier runs are named where a
-figure changed.
+-j 8 --record`, then A's own checks); run 14's `make signoff` at commit
+5466e74 read the same figures. Revision B's come from run 14, on run 13's
+layout of A: `signoff run signoff/che_b.toml -j 8 --record` and B's own
+checks in that `make signoff`. Earlier runs are named where a figure
+changed.
 
-| target | goal | revision A (run 13) | revision B (run 10) | status |
+| target | goal | revision A (run 13) | revision B (run 14) | status |
 |---|---|---|---|---|
-| setup, signed off, SS | slack >= 0 | +1.3 ps (run 10: +5.6 ps) | +7.1 ps (func_b; after routing -4.8 ps, mended by 15 Vt swaps) | met |
-| hold, signed off, SS / TT / FF | slack >= 0 | +16.5 / +10.7 / +7.3 ps | +17.6 / +11.6 / +7.3 ps | met |
-| clock-pin slew at TT (sign-off) | at most 60 ps | 50.2 ps, none of 14,264 pins over (run 09: 66.3 ps, 3 over) | 50.9 ps, none over | met |
-| port register skew | within 42.6 ps of the mean arrival | 27.5 ps | 27.5 ps | met |
+| setup, signed off, SS | slack >= 0 | +1.3 ps (run 10: +5.6 ps) | +5.5 ps (func_b, `ang_ready` at 45%; after routing -6.0 ps, mended by 17 Vt swaps; run 10: +7.1 ps) | met |
+| hold, signed off, SS / TT / FF | slack >= 0 | +16.5 / +10.7 / +7.3 ps | +16.4 / +10.7 / +7.3 ps | met |
+| clock-pin slew at TT (sign-off) | at most 60 ps | 50.2 ps, none of 14,264 pins over (run 09: 66.3 ps, 3 over) | 51.4 ps, none of 14,264 pins over | met |
+| port register skew | within 42.6 ps of the mean arrival | 27.5 ps | 27.2 ps | met |
 | slew, capacitance, port buffers | within the limits, a buffer at every port | met | met | met |
-| sample bus at B's 65% | slack >= 0 in B; +10 ps on A's routed layout | +33.2 ps setup at SS, +13.7 ps hold at FF on A's routed layout (`make report-revision-b`; run 10: -7.2 ps) | met in B's sign-off, see setup (112 input buffers resized) | met |
-| angle bus at 55% and `ang_ready` at 45%, pins north | slack >= 10 ps on A's layout | +185.9 / +30.9 ps setup, +44.9 / +10.5 ps hold | met in B's sign-off (`ang_ready` after 15 Vt swaps) | met |
+| sample bus at B's 65% | slack >= 0 in B; +10 ps on A's routed layout | +33.2 ps setup at SS, +13.7 ps hold at FF on A's routed layout (`make report-revision-b`; run 10: -7.2 ps) | +32.2 ps setup at SS (`smp_data[76]`), +14.5 ps hold at FF in B's sign-off, with no cell changed (run 10: 112 input buffers resized) | met |
+| angle bus at 55% and `ang_ready` at 45%, pins north | slack >= 10 ps on A's layout | +185.9 / +30.9 ps setup, +44.9 / +10.5 ps hold | in B's sign-off: angle bus +173.3 ps setup at SS, +54.3 ps hold at FF; `ang_ready` +5.5 / +30.4 ps (after 17 Vt swaps) | met |
 | clock insertion delay, SS / FF (specification) | 280 / 185 ps | 407.5 / 265.5 ps (run 09: 473.3 / 294.2) | A's tree, frozen | open (`flow/clock_pending.tcl`) |
 | clock skew, SS / FF (specification) | 85 / 50 ps | 68.8 / 58.5 ps (run 09: 134.6 / 87.6) | A's tree, frozen | SS met, FF open |
 | unit skew, SS / FF (specification) | 50 / 30 ps | 59.0 / 46.3 ps worst (`u_capture` / `u_correlator`); four units over at FF, three at SS | A's tree, frozen | open |
 | clock-pin slew, SS / TT / FF (specification) | 40 / 30 / 23 ps | registers 56.4 / 50.2 / 48.4 ps; SRAMs met (run 10: 27.3 / 20.0 / 16.2 ps; run 09: 125.2 ps at SS) | A's tree, frozen | registers open, SRAMs met |
 | latency, last CEF chip to last angle word | 70,000 cycles | 61,396 cycles | 61,396 cycles (bench on B's netlist) | met |
-| changed instances, B against A | at most 1,500 | | 144 (sign-off's `frozen` figures: 127 resized, 17 moved, none added or removed) | met |
+| changed instances, B against A | at most 1,500 | | 17 (sign-off's `frozen` figures: 17 resized, none moved, added or removed; run 10: 144) | met |
 | flops, clock cells, SRAMs in B | unchanged | | 15,391 compared, 0 changed (`make check-frozen-b`); sign-off's `frozen` passes | met |
 | placed cells | about 105,000, at most 210,000 | 107,011 | 107,011 (none added or removed) | met |
 | die area | at most 57,500 um2 | 57,494.8 um2 (219.078 x 262.44 um) | the same outline | met |
-| SLVT share | at most 32% of cells | 9.2% | 8.7% (9,339 SLVT cells counted in B's netlist) | met |
+| SLVT share | at most 32% of cells | 9.2% | 9.2% (9,871 of 107,022 instances of B's netlist view end in `_SL`) | met |
 | scan chains | 16 clk within 2%, 1 ctl_clk, flushed | flush passes on all 17 chains of the final netlist | flush passes on all 17 chains of B's netlist | met |
 | four-state reset simulation | no unknown control output | passes | RTL check, same RTL | met |
 | DRC, LVS | clean | pass (SRAMs as LEF black boxes) | pass | met |
-| static IR drop, power | 3% per rail | 1.55%, 83.5 mW | 1.55%, 83.4 mW | met |
+| static IR drop, power | 3% per rail | 1.55%, 83.5 mW | 1.55%, 83.5 mW | met |
 | bench, gatesim | every run passes | 16 of 16, 24 of 24 | 16 of 16, 24 of 24 (on B's netlist) | met |
 | mutants | 26 of 30, 14 of 20 | pass | pass | met |
 | equivalence, crossings | pass | pass | pass | met |
-| CI time | under 20 minutes | 1,006 s, `.ci/run` on a clean clone of commit 0d31a32 with an empty HOME, alone on the machine (run 13's record); the last landing's CI run took 1,001 s | | met |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, lock N/A outside the usual checkout (`make signoff` from an empty build folder) | SIGNOFF PASS, 30 checks passed (`signoff run signoff/che_b.toml -j 4 --record`, alone after `make signoff`'s run was killed) | met |
+| CI time | under 20 minutes | 1,006 s, `.ci/run` on a clean clone of commit 0d31a32 with an empty HOME, alone on the machine (run 13's record); the last landing's CI run took 1,099 s | | met |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, lock N/A outside the usual checkout (`make signoff` in the folder that it began empty; again in run 14) | SIGNOFF PASS, 29 checks passed, lock N/A outside the usual checkout (`make signoff` at commit 5466e74) | met |
 
 ## Status
 
@@ -75,18 +86,20 @@ power grid, scan, clock tree, routing and ECO stages, revision B's ECO with
 its frozen check, the hand-off views of both revisions (`make views`), and
 `make signoff`, which builds revision A, signs it off and runs A's own
 checks, then builds revision B, signs it off and runs B's checks, one run
-after the other. The RTL is frozen as of commit f5bd366 (see
+after the other; both revisions signed off in run 14's `make signoff`,
+with every check of the project passing. The RTL is frozen as of commit
+f5bd366 (see
 the specification's RTL freeze section). Each of the three surviving control
 mutants is proved equivalent at its unit's outputs, with the steps of the
 argument that are read from the RTL listed in `formal/mutants.rst`. CI
-installs what it needs; the last landing's CI run passed in 1,001 s.
+installs what it needs; the last landing's CI run passed in 1,099 s.
 Revision B's bus budgets on A's routed layout meet with the 10 ps to spare
 that A's closure asks for (run 13: the sample bus at B's 65% +33.2 ps
 setup at SS and +13.7 ps hold at FF).
 
 Open, with their causes:
 
-* The clock tree misses 13 of the specification's 53 targets on run 10's
+* The clock tree misses 13 of the specification's 53 targets on run 13's
   layout, each a row of `flow/clock_pending.tcl` with its figure and cause,
   which the clock report prints as OPEN (a miss without a row, or a row
   whose target is met, fails it). The insertion delay is 407.4 ps at SS
@@ -115,20 +128,19 @@ Open, with their causes:
   buffers in place of 1,378, but was not routed, so its routed slew is not
   measured. The item stays open with that trial as its best figure; the
   flow keeps the order by location.
-* Release 1.0 is not made. Runs 11, 12 and 13 are `make signoff` from a
-  fresh clone with no build folder; the machine was replaced after runs 11
-  and 12, taking `/var/cache` and their folders with it. The whole target
-  takes about 8.5 hours here (about 2 hours to the routed layout, 85
-  minutes for A's ECO stage, 62 minutes for A's sign-off and 12 for A's
-  checks, then about 105 minutes for B's build and 90 for B's sign-off),
-  longer than a session holds before it must land. Run 13 reached A's
-  verdict, SIGNOFF PASS, and A's checks, all passing; B's part did not run
-  to its end. The committed views of B are run 10's, made on run 10's
-  layout of A, so B's `rebuilt` check will fail on a B built on run 13's
-  layout until `make views-update-b` copies its views.
+* One uninterrupted `make signoff` from a clean checkout with an empty
+  build folder has not been run. The whole target takes about 8 hours here
+  (run 13 and run 14: 3 hours 43 minutes to A's views, 62 minutes for A's
+  sign-off and 12 for A's checks, 1 hour 58 minutes for B's build and
+  views, 68 minutes for B's sign-off and 3 for B's checks), longer than a
+  session may run before it lands. Release 1.0's verdicts come from one
+  build folder in which `make signoff` was started three times, as said
+  above.
 * Revision B's script runs one pass of edits and a full route, then a Vt
   stage on the extracted layout; it does not repeat the pair while its
-  figures differ from sign-off's.
+  figures differ from sign-off's. In run 14 the edit session read
+  `ang_ready` at +30.5 ps and the routed layout at -6.0 ps; the Vt stage
+  closed it in one pass, and sign-off read +5.5 ps.
 
 ## Test command
 
