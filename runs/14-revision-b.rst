@@ -33,9 +33,11 @@ B's build ran first, as ``make views-b VIEWS_B_LAYOUT=$(FLOW_STAMPS)/revb_vt.don
 in the run 13 folder at commit 851c169, at 14 threads, from 02:11 UTC. It
 took 1 hour 58 minutes. ``make signoff`` was started in the same folder at
 03:46, once B's detailed route had ended and its memory was free, so that A's
-sign-off (about 19 GB) ran beside B's Vt stage and views (4 GB each). The
-views of B were finished at 04:06, before ``make signoff`` reached them,
-and ``make signoff`` found them up to date.
+sign-off (about 19 GB in run 13) ran beside B's Vt stage, report, GDS and
+views (the report and GDS steps peaked at 4.2 GB; the others' peaks were
+not logged). The views of B were finished at 04:06, before ``make
+signoff`` reached them, and ``make signoff`` found them up to date: its
+output shows no command of ``make views-b``.
 
 .. list-table::
    :header-rows: 1
@@ -91,11 +93,14 @@ do: 0 cells resized, where run 10 resized 112 buffers on run 10's layout.
 The wires of the 66 pin nets were taken up.
 
 The route then took up every wire and routed the whole block again, as A's
-ECO stage does (an incremental route stopped on DRT-1231 in run 08). That
-moved the setup slack of paths far from the buses: the Vt stage read -6.0 ps
-at SS on the extracted layout, against A's +1.3 ps, and swapped 17 cells
-from RVT to SLVT on the failing paths (15 ``OA211x2``, one ``NAND2x1``, one
-``OR2x4``), for +6.6 ps at SS and hold unchanged at +7.3 ps (FF).
+ECO stage does (an incremental route stopped on DRT-1231 in run 08). The Vt
+stage read -6.0 ps at SS on the extracted layout, against A's +1.3 ps, and
+swapped 17 cells from RVT to SLVT on the failing paths, for +6.6 ps at SS
+and hold unchanged at +7.3 ps (FF). 15 of them are ``OA211x2`` cells fed by
+``place7039`` and ``place7037``, the placement buffers that fan
+``ang_ready`` out to the angle output registers (``place7039`` is on
+sign-off's worst path below); the other two, a ``NAND2x1`` and an
+``OR2x4``, were not traced.
 
 Changes against A, as ``revision_b_changes.txt`` and the Vt report count
 them: 0 added, 0 removed, 0 moved, 17 resized (Vt swaps), 66 pins moved; no
@@ -172,9 +177,11 @@ path as in A.
 
 The ECO's own estimate and sign-off disagreed on ``ang_ready``: the edit
 session read it at +30.5 ps with the pins moved north and the changed nets
-estimated from placement, and the routed, extracted layout read -6.0 ps on
-the same paths before the Vt swaps. The full detailed route rerouted the
-fan-out of ``ang_ready`` along with the rest of the block; the Vt stage,
+estimated from placement, and sign-off reads +5.5 ps after the swaps. The
+routed, extracted layout read -6.0 ps for the whole design before the
+swaps, and 15 of the 17 swaps lie on ``ang_ready``'s fan-out; the
+pre-swap slack of ``ang_ready`` alone was not printed. The full detailed
+route rerouted that fan-out along with the rest of the block. The Vt stage,
 timed on the extraction, closed the gap in one pass, and sign-off read 1.1
 ps less than the Vt stage (+5.5 against +6.6 ps). The script still does not
 repeat edits and route while its figures differ from sign-off's; here one

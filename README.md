@@ -139,8 +139,9 @@ Open, with their causes:
 * Revision B's script runs one pass of edits and a full route, then a Vt
   stage on the extracted layout; it does not repeat the pair while its
   figures differ from sign-off's. In run 14 the edit session read
-  `ang_ready` at +30.5 ps and the routed layout at -6.0 ps; the Vt stage
-  closed it in one pass, and sign-off read +5.5 ps.
+  `ang_ready` at +30.5 ps from placement estimates, the routed layout read
+  -6.0 ps for the whole design, and 15 of the Vt stage's 17 swaps lie on
+  `ang_ready`'s fan-out; after that one pass sign-off read +5.5 ps there.
 
 ## Test command
 
