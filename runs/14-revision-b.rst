@@ -224,4 +224,12 @@ here, was not run: it does not fit in one session before landing.
 CI ran at commit 5466e74 in a clean clone with an empty HOME, beside A's
 sign-off at 4 flow threads and 3 signoff jobs (``CI_CORES=4
 CI_SIGNOFF_CORES=3``, niced): it passed in 23 minutes 7 seconds, a time that
-does not count, since it shared the machine.
+does not count, since it shared the machine. CI ran again at commit
+2a6bfa7 (this record's first version) in a clean clone with an empty HOME,
+alone on the machine at its own thread counts: it passed in 20 minutes 11
+seconds (1,210 s), over the 20 minutes that the README sets. Each
+multi-threaded flow step took 26 to 45% longer than in run 13's CI run at
+commit 0d31a32 (1,006 s; global placement 574 s against 426 s, the
+steps between synthesis and global placement 28 to 65 s against 20 to 45
+s), while synthesis, which is single-threaded, took 181 s against 183 s; nothing else ran on the machine, and
+the cause was not traced.

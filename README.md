@@ -73,7 +73,7 @@ changed.
 | bench, gatesim | every run passes | 16 of 16, 24 of 24 | 16 of 16, 24 of 24 (on B's netlist) | met |
 | mutants | 26 of 30, 14 of 20 | pass | pass | met |
 | equivalence, crossings | pass | pass | pass | met |
-| CI time | under 20 minutes | 1,006 s, `.ci/run` on a clean clone of commit 0d31a32 with an empty HOME, alone on the machine (run 13's record); the last landing's CI run took 1,099 s | | met |
+| CI time | under 20 minutes | 1,210 s, `.ci/run` on a clean clone of commit 2a6bfa7 with an empty HOME, alone on the machine (run 14's record): its multi-threaded flow steps ran 26 to 45% slower than in run 13's 1,006 s at commit 0d31a32 (global placement 574 s against 426 s) while single-threaded synthesis took 181 s against 183 s; the cause was not traced. The last landing's CI run took 1,099 s | | missed once (1,210 s); met in the two runs before |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, lock N/A outside the usual checkout (`make signoff` in the folder that it began empty; again in run 14) | SIGNOFF PASS, 29 checks passed, lock N/A outside the usual checkout (`make signoff` at commit 5466e74) | met |
 
 ## Status
