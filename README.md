@@ -27,8 +27,10 @@ same build folder, `make signoff` at commit 5466e74 then signed off both
 revisions, **SIGNOFF PASS che** and **SIGNOFF PASS che_b**, ran every one of
 the project's own checks for both, and exited 0.
 
-Release 1.0 is this landing's commit, with one plain limit: that build
-folder was begun empty by `make signoff` (run 13) and `make signoff` was
+This landing's commit is the candidate for release 1.0, and is not yet
+called release 1.0, for one reason: the release asks for one `make
+signoff` from a clean checkout with an empty build folder. The build folder
+of runs 13 and 14 was begun empty by `make signoff`, and `make signoff` was
 started in it three times, at commits b6a723a, 0d49433 and 5466e74, after
 the committed views of A and then of B were found stale and were copied
 from the build; B's build and views ran as `make views-b` between the
@@ -133,9 +135,10 @@ Open, with their causes:
   (run 13 and run 14: 3 hours 43 minutes to A's views, 62 minutes for A's
   sign-off and 12 for A's checks, 1 hour 58 minutes for B's build and
   views, 68 minutes for B's sign-off and 3 for B's checks), longer than a
-  session may run before it lands. Release 1.0's verdicts come from one
+  session may run before it lands. The candidate's verdicts come from one
   build folder in which `make signoff` was started three times, as said
-  above.
+  above. Routing B's moved pin nets incrementally, in place of the full
+  route, would save about an hour and was not tried.
 * Revision B's script runs one pass of edits and a full route, then a Vt
   stage on the extracted layout; it does not repeat the pair while its
   figures differ from sign-off's. In run 14 the edit session read
