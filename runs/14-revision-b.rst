@@ -218,7 +218,7 @@ committed views were stale: at commit 0d49433 for A's models (run 13) and,
 here, at commit 5466e74, after B's build and views ran as ``make views-b``
 and B's models were copied. No stage input changed at either restart, and
 the content hashes kept every stage. A single uninterrupted ``make
-signoff`` from a clean checkout with an empty build folder, about 8.5 hours
+signoff`` from a clean checkout with an empty build folder, about 8 hours
 here, was not run: it does not fit in one session before landing.
 
 CI ran at commit 5466e74 in a clean clone with an empty HOME, beside A's
@@ -233,3 +233,12 @@ commit 0d31a32 (1,006 s; global placement 574 s against 426 s, the
 steps between synthesis and global placement 28 to 65 s against 20 to 45
 s), while synthesis, which is single-threaded, took 181 s against 183 s; nothing else ran on the machine, and
 the cause was not traced.
+
+A third CI run, at commit a0ee089, alone, with the flow given 14 threads in
+place of 8 (``CI_CORES=14`` on the command line; nothing committed), passed
+in 17 minutes 19 seconds (1,039 s). Its global placement took 463 s and
+wrote the same database as the 8-thread runs (the same SHA-1 prefix,
+26a22eade45dd8c4184c), and the steps before it took 21 to 48 s, close to run 13's 19 to 44
+s. Since 8 threads took 426 s in run 13's CI run, this points to the
+machine's speed, not the thread count, as the cause of the slow run above
+(an inference, not a measurement), and the default stays at 8.

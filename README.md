@@ -75,7 +75,7 @@ changed.
 | bench, gatesim | every run passes | 16 of 16, 24 of 24 | 16 of 16, 24 of 24 (on B's netlist) | met |
 | mutants | 26 of 30, 14 of 20 | pass | pass | met |
 | equivalence, crossings | pass | pass | pass | met |
-| CI time | under 20 minutes | 1,210 s, `.ci/run` on a clean clone of commit 2a6bfa7 with an empty HOME, alone on the machine (run 14's record): its multi-threaded flow steps ran 26 to 45% slower than in run 13's 1,006 s at commit 0d31a32 (global placement 574 s against 426 s) while single-threaded synthesis took 181 s against 183 s; the cause was not traced. The last landing's CI run took 1,099 s | | missed once (1,210 s); met in the two runs before |
+| CI time | under 20 minutes | 1,210 s, `.ci/run` on a clean clone of commit 2a6bfa7 with an empty HOME, alone on the machine (run 14's record): its multi-threaded flow steps ran 26 to 45% slower than in run 13's 1,006 s at commit 0d31a32 (global placement 574 s against 426 s) while single-threaded synthesis took 181 s against 183 s; the cause was not traced. A rerun at commit a0ee089, alone with 14 flow threads, took 1,039 s, and its global placement (463 s) was no faster than 8 threads' 426 s at 0d31a32. The last landing's CI run took 1,099 s | | missed once (1,210 s) in four runs |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, lock N/A outside the usual checkout (`make signoff` in the folder that it began empty; again in run 14) | SIGNOFF PASS, 29 checks passed, lock N/A outside the usual checkout (`make signoff` at commit 5466e74) | met |
 
 ## Status
@@ -138,7 +138,8 @@ Open, with their causes:
   session may run before it lands. The candidate's verdicts come from one
   build folder in which `make signoff` was started three times, as said
   above. Routing B's moved pin nets incrementally, in place of the full
-  route, would save about an hour and was not tried.
+  route (75 minutes in run 14), might save up to an hour; it was not
+  tried.
 * Revision B's script runs one pass of edits and a full route, then a Vt
   stage on the extracted layout; it does not repeat the pair while its
   figures differ from sign-off's. In run 14 the edit session read
