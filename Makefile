@@ -64,43 +64,44 @@ include formal/formal.mk
 include eco/revision_b.mk
 
 # Sign-off: the command on both revisions' final layouts, then the project's
-# own checks. A is signed off first and A's own checks follow at once, then
-# revision B is built, signed off and checked: A's verdict and checks come
-# about three hours sooner than with B built first, and a build cut short
-# after them keeps them. Nothing runs beside a sign-off
-# run: side by side at 6 jobs each (run 10), two sign-off runs took the
-# machine past its 47 GB and the kernel stopped B's run, and B's detailed
-# route alone peaks near 38 GB. Every check runs, and the target fails if any
-# of them failed or if a sign-off verdict is anything but SIGNOFF PASS.
+# own checks; the target fails if any of them failed or if a sign-off verdict
+# is anything but SIGNOFF PASS.
+#
+# Order, set by the machine's 47 GB: B's detailed route (near 40 GB) and a
+# sign-off run (about 19 GB at 8 jobs) never run together, and two sign-off
+# runs never do either (side by side at 6 jobs each, run 10's took the machine
+# past its memory and the kernel stopped B's run). So B's edits and detailed
+# route come first, with the machine to themselves; then A's sign-off runs
+# while B's extraction, Vt swaps and views and then A's own checks run beside
+# it (a few GB); then B's sign-off and B's checks. Overlapping these saves
+# about 50 minutes of the 8 hours that the target took from an empty folder
+# when they ran one after the other (runs 13 and 14).
 SIGNOFF_JOBS ?= 8
 
 # scan-flush-b: the chains of revision B's final netlist
 scan-flush-b: $(FLOW_STAMPS)/revb_vt.done
 	SCAN_OUT=$(abspath $(BUILD)/scan/revb) sh scripts/scan_flush.sh $(REVB_RESULTS)/6_final.odb $(SCAN_CHAINS)
 
-.PHONY: signoff scan-flush-b
+.PHONY: signoff scan-flush-b signoff-checks-a
 signoff: gds views-a
 	@status=0; built_b=1; mkdir -p $(BUILD)/logs; \
 	rm -f $(BUILD)/logs/signoff_che.log $(BUILD)/logs/signoff_che_b.log; \
-	$(SIGNOFF) run signoff/che.toml -j $(SIGNOFF_JOBS) --record > $(BUILD)/logs/signoff_che.log 2>&1; \
+	echo "signoff: revision B's edits and detailed route"; \
+	$(MAKE) --no-print-directory eco-b-route || built_b=0; \
+	echo "signoff: che, beside revision B's last stages and A's own checks"; \
+	$(SIGNOFF) run signoff/che.toml -j $(SIGNOFF_JOBS) --record > $(BUILD)/logs/signoff_che.log 2>&1 & \
+	signoff_a=$$!; \
+	if [ $$built_b -eq 1 ]; then \
+	  $(MAKE) --no-print-directory views-b VIEWS_B_LAYOUT=$(FLOW_STAMPS)/revb_vt.done || built_b=0; fi; \
+	$(MAKE) --no-print-directory -k signoff-checks-a || status=1; \
+	wait $$signoff_a; \
 	echo "signoff: che: $$(tail -n 1 $(BUILD)/logs/signoff_che.log)"; \
 	if ! tail -n 1 $(BUILD)/logs/signoff_che.log | grep -q "SIGNOFF PASS"; then status=1; fi; \
-	$(MAKE) --no-print-directory scan-flush-final || status=1; \
-	bash scripts/reset_xcheck.sh || status=1; \
-	$(MAKE) --no-print-directory check-final || status=1; \
-	$(MAKE) --no-print-directory check-final-bad || status=1; \
-	$(MAKE) --no-print-directory clock-report || status=1; \
-	$(MAKE) --no-print-directory clock-report-bad || status=1; \
-	$(MAKE) --no-print-directory clock-report-pending-bad || status=1; \
-	$(MAKE) --no-print-directory eco-check-bad || status=1; \
-	$(MAKE) --no-print-directory scan-leaf-report || status=1; \
-	$(MAKE) --no-print-directory report-revision-b || status=1; \
 	if [ $$status -eq 0 ]; then echo "signoff: revision A signed off and its own checks passed"; \
 	else echo "signoff: revision A: a check failed"; fi; \
-	$(MAKE) --no-print-directory views-b VIEWS_B_LAYOUT=$(FLOW_STAMPS)/revb_vt.done || { status=1; built_b=0; }; \
 	if [ $$built_b -eq 1 ]; then \
 	  $(SIGNOFF) run signoff/che_b.toml -j $(SIGNOFF_JOBS) --record > $(BUILD)/logs/signoff_che_b.log 2>&1; \
-	else echo "signoff: revision B was not built, so che_b is not signed off"; fi; \
+	else status=1; echo "signoff: revision B was not built, so che_b is not signed off"; fi; \
 	for name in che che_b; do \
 	  log=$(BUILD)/logs/signoff_$$name.log; \
 	  if [ -f $$log ]; then echo "signoff: $$name (log $$log)"; tail -n 60 $$log; fi; \
@@ -112,6 +113,16 @@ signoff: gds views-a
 	$(MAKE) --no-print-directory check-frozen-b-bad || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: a check failed"; fi; \
 	exit $$status
+
+# Revision A's own checks, each run even where an earlier one failed (make -k)
+SIGNOFF_CHECKS_A := scan-flush-final signoff-xcheck check-final check-final-bad clock-report \
+  clock-report-bad clock-report-pending-bad eco-check-bad scan-leaf-report report-revision-b
+
+.PHONY: signoff-xcheck
+signoff-xcheck:
+	bash scripts/reset_xcheck.sh
+
+signoff-checks-a: $(SIGNOFF_CHECKS_A)
 
 # Continuous integration
 # The four groups run side by side. The job count is make's, and the threads are

@@ -10,7 +10,7 @@ REVB_REPORTS := $(FLOW_BUILD)/reports/asap7/che/revb
 REVB_INPUTS := flow/eco_common.tcl flow/eco_route.tcl flow/setup.tcl flow/che_func_b.sdc \
   eco/revision_b.tcl eco/revision_b_procs.tcl
 
-.PHONY: eco-b-grt eco-b check-frozen-b check-frozen-b-bad signoff-b report-revision-b
+.PHONY: eco-b-grt eco-b-route eco-b check-frozen-b check-frozen-b-bad signoff-b report-revision-b
 
 $(FLOW_STAMPS)/revb.hash: FORCE
 	$(call content_hash,revision B,$(REVB_INPUTS),End,$(abspath $(B_START)))
@@ -26,11 +26,18 @@ $(FLOW_STAMPS)/revb_grt.done: $(B_START_DONE) $(FLOW_STAMPS)/revb.hash
 
 eco-b-grt: $(FLOW_STAMPS)/revb_grt.done
 
-# Detailed routing in a session of its own, then extraction, reports and GDS
-$(FLOW_STAMPS)/revb.done: $(FLOW_STAMPS)/revb_grt.done
+# Detailed routing in a session of its own (its own stamp, since make signoff
+# runs it with the machine to itself: it peaks near 40 GB), then extraction,
+# reports and GDS
+$(FLOW_STAMPS)/revb_route.done: $(FLOW_STAMPS)/revb_grt.done
 	@echo "flow: revision B routing"
 	ECO_SDC=$(REVB_RESULTS)/revision_b.sdc \
 	  $(ORFS) FLOW_VARIANT=revb run RUN_SCRIPT=$(abspath flow/eco_route.tcl) RUN_LOG_NAME_STEM=eco_route
+	@touch $@
+
+eco-b-route: $(FLOW_STAMPS)/revb_route.done
+
+$(FLOW_STAMPS)/revb.done: $(FLOW_STAMPS)/revb_route.done
 	$(ORFS) FLOW_VARIANT=revb do-6_final.sdc do-6_report
 	$(ORFS) FLOW_VARIANT=revb do-gds
 	@touch $@
