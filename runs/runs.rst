@@ -180,6 +180,18 @@ and the DRC count is the detailed router's.
      - 15,771 (B)
      - `14-revision-b.rst`_
 
+   * - 15
+     - run 06's RTL; make signoff from a fresh clone of 9ec2804 with no build folder
+     - A rebuilt to GDS and views, its final database the same as run 13's by SHA-1; running when this row landed
+     - +1.3 SS routed, A (ECO judge)
+     - see record
+     - +7.3 FF routed, A (ECO judge)
+     - 0
+     - 0
+     - 107,011 final, A
+     - 15,771 (A)
+     - `15-release-run.rst`_
+
 .. _01-first-synthesis.rst: 01-first-synthesis.rst
 .. _02-first-placement.rst: 02-first-placement.rst
 .. _03-reset-fanout.rst: 03-reset-fanout.rst
@@ -194,3 +206,4 @@ and the DRC count is the detailed router's.
 .. _12-release-build.rst: 12-release-build.rst
 .. _13-release-build.rst: 13-release-build.rst
 .. _14-revision-b.rst: 14-revision-b.rst
+.. _15-release-run.rst: 15-release-run.rst

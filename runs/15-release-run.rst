@@ -1,0 +1,122 @@
+Run 15: one make signoff from a fresh clone with no build folder
+==================================================================
+
+Question
+--------
+
+Release 1.0 asks for one ``make signoff`` from a clean checkout with an
+empty build folder that builds revisions A and B to GDS with their views,
+signs both off and runs every check of the project. Run 13's and run 14's
+verdicts came from one folder in which ``make signoff`` was started three
+times, at three commits, while committed views were being brought up to
+date; the whole target, run stage after stage, took about 8 hours, as long
+as a session. Can the target run once, uninterrupted, at one commit, and
+end inside a session?
+
+What changed
+------------
+
+Commit 9ec2804 changes only the order of the ``make signoff`` target, not
+any stage or its inputs:
+
+* B's detailed route has a stamp of its own (``eco-b-route``), and runs
+  right after A's views, with the machine to itself (it peaks near 40 GB).
+* A's sign-off (``signoff run signoff/che.toml -j 8 --record``, about 19
+  GB) then runs in the background while B's extraction, reports, GDS, Vt
+  swaps and views run, and after them A's own checks (``make -k
+  signoff-checks-a``). The target waits for A's verdict before it starts
+  B's sign-off, so two sign-off runs, or a sign-off and a detailed route,
+  never share the machine.
+* In runs 13 and 14 these steps ran one after the other: about 50 minutes
+  of B's stages and A's checks now fall inside A's sign-off.
+
+The run
+-------
+
+``git clone`` of commit 9ec2804 into ``/var/cache/zelienople-che/rel4``,
+with no build folder, then ``make signoff`` at 07:18 UTC on 2026-12-27, at
+the flow's 14 threads (``flow/config.mk``). CI ran beside it once, from
+07:21 to 07:38 (below).
+
+Each stage of the stock flow prints the SHA-1 of the database that it
+writes. Up to the end of A's detailed route, every database was the same
+as run 13's, which began from an empty folder at commit b6a723a:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - run 15 (s)
+     - run 13 (s)
+     - database SHA-1, first 20 digits, in both runs
+   * - 1_synth
+     - 27
+     - 29
+     - 08bce2e6a465ac53f448
+   * - 2_4_floorplan_pdn
+     - 35
+     - 30
+     - aa78418c1034e140338e
+   * - 3_3_place_gp
+     - 564
+     - 603
+     - 26a22eade45dd8c4184c
+   * - 3_5_place_dp
+     - 231
+     - 232
+     - 24219b59b791aa3fd473
+   * - 4_1_cts
+     - 92
+     - 100
+     - 5315434e2bc05bd9f696
+   * - 5_1_grt
+     - 1,047
+     - 1,366
+     - 73d3ee2259a0c35634b5
+   * - 5_2_route
+     - 3,825 (peak 40.3 GB)
+     - 4,182 (peak 39.5 GB)
+     - 2649eb4ebfb09219eee7
+
+The rest of A's build, by the run's log and stamps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time (UTC)
+     - result
+   * - synthesis to A's detailed route, finishing and reports
+     - 07:18 to 09:11
+     - the databases above; detailed route 0 violations
+   * - ECO stage, edits (round 1)
+     - 09:11 to 09:19
+     - the same lines as run 13: +21.4 ps setup at SS and +19.3 ps hold
+       (estimated), sample inputs at B's 65% + 10 ps +22.6 ps worst, 2,085
+       nets to route again, 639 existing cells moved or resized
+   * - ECO stage, full detailed route, extraction, judge
+     - 09:19 to 10:38
+     - 0 violations, no antenna repair; the judge's six sessions read the
+       same figures as run 13: func setup / hold +1.3 / +16.5 ps at SS,
+       +152.7 / +10.7 ps at TT, +218.7 / +7.3 ps at FF; shift hold +36.3 /
+       +20.4 / +10.9 ps; clock-pin slew 56.4 / 50.2 / 48.4 ps
+   * - GDS and A's views
+     - 10:38 to 10:44
+     - ``eco/6_final.odb`` has the same SHA-1 as run 13's
+       (bba39283ca0216f4073c3cf9b74feef546516a03); the built LEF, pin table
+       and three Liberty models equal the committed ``views/a`` byte for
+       byte
+
+So A's layout of record rebuilt unchanged from committed files, in 3 hours
+26 minutes against run 13's 3 hours 43. B's edits began at 10:44.
+
+The record is brought up to date as the run goes on; what it has not yet
+reached is not claimed.
+
+CI beside the run
+-----------------
+
+``.ci/run`` on a fresh clone of commit 9ec2804 with an empty HOME, niced,
+from 07:21 to 07:38 while the run synthesised and placed A: passed, 1,028
+s of wall clock. The run shared the machine, so the time says only that CI
+stayed under its 20 minutes at this commit even then.

@@ -35,9 +35,15 @@ started in it three times, at commits b6a723a, 0d49433 and 5466e74, after
 the committed views of A and then of B were found stale and were copied
 from the build; B's build and views ran as `make views-b` between the
 second and the third start. No stage input changed between them, so the
-content hashes kept every stage. One uninterrupted `make signoff` from an
-empty folder, about 8 hours here, has not been run: it does not fit in a
-session, which must land within six hours.
+content hashes kept every stage. Run 15
+([runs/15-release-run.rst](runs/15-release-run.rst)) is that one `make
+signoff`: a fresh clone of commit 9ec2804 with no build folder, started at
+07:18 UTC on 2026-12-27. Commit 9ec2804 changes only the target's order
+(B's detailed route first, then A's sign-off beside B's last stages and
+A's own checks), which should bring it from about 8 hours to about 7 and a
+quarter, inside a session. It was still running when this commit landed;
+its databases up to the stages named in its record are the same, by SHA-1,
+as run 13's. Its verdicts are not yet recorded.
 
 ## Targets and results
 
@@ -75,7 +81,7 @@ changed.
 | bench, gatesim | every run passes | 16 of 16, 24 of 24 | 16 of 16, 24 of 24 (on B's netlist) | met |
 | mutants | 26 of 30, 14 of 20 | pass | pass | met |
 | equivalence, crossings | pass | pass | pass | met |
-| CI time | under 20 minutes | 1,210 s, `.ci/run` on a clean clone of commit 2a6bfa7 with an empty HOME, alone on the machine (run 14's record): its multi-threaded flow steps ran 26 to 45% slower than in run 13's 1,006 s at commit 0d31a32 (global placement 574 s against 426 s) while single-threaded synthesis took 181 s against 183 s; the cause was not traced. A rerun at commit a0ee089, alone with 14 flow threads, took 1,039 s, and its global placement (463 s) was no faster than 8 threads' 426 s at 0d31a32. The last landing's CI run took 1,099 s | | missed once (1,210 s) in four runs |
+| CI time | under 20 minutes | 1,210 s, `.ci/run` on a clean clone of commit 2a6bfa7 with an empty HOME, alone on the machine (run 14's record): its multi-threaded flow steps ran 26 to 45% slower than in run 13's 1,006 s at commit 0d31a32 (global placement 574 s against 426 s) while single-threaded synthesis took 181 s against 183 s; the cause was not traced. A rerun at commit a0ee089, alone with 14 flow threads, took 1,039 s, and its global placement (463 s) was no faster than 8 threads' 426 s at 0d31a32. The landing of 7c7aa85 took 1,032 s in CI; at commit 9ec2804, beside run 15's synthesis and placement, CI passed in 1,028 s (run 15's record) | | missed once (1,210 s) in five runs |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, lock N/A outside the usual checkout (`make signoff` in the folder that it began empty; again in run 14) | SIGNOFF PASS, 29 checks passed, lock N/A outside the usual checkout (`make signoff` at commit 5466e74) | met |
 
 ## Status
@@ -86,15 +92,15 @@ the top-level testbench with coverage and mutants in CI, the constraints of
 both revisions, the flow from synthesis to GDS with scripted floorplan, pins,
 power grid, scan, clock tree, routing and ECO stages, revision B's ECO with
 its frozen check, the hand-off views of both revisions (`make views`), and
-`make signoff`, which builds revision A, signs it off and runs A's own
-checks, then builds revision B, signs it off and runs B's checks, one run
-after the other; both revisions signed off in run 14's `make signoff`,
+`make signoff`, which builds revision A and B's route, then signs A off
+beside B's last stages and A's own checks, then signs B off and runs B's
+checks (the order since commit 9ec2804); both revisions signed off in run 14's `make signoff`,
 with every check of the project passing. The RTL is frozen as of commit
 f5bd366 (see
 the specification's RTL freeze section). Each of the three surviving control
 mutants is proved equivalent at its unit's outputs, with the steps of the
 argument that are read from the RTL listed in `formal/mutants.rst`. CI
-installs what it needs; the last landing's CI run passed in 1,099 s.
+installs what it needs; the last landing's CI run passed in 1,032 s.
 Revision B's bus budgets on A's routed layout meet with the 10 ps to spare
 that A's closure asks for (run 13: the sample bus at B's 65% +33.2 ps
 setup at SS and +13.7 ps hold at FF).
@@ -131,15 +137,15 @@ Open, with their causes:
   measured. The item stays open with that trial as its best figure; the
   flow keeps the order by location.
 * One uninterrupted `make signoff` from a clean checkout with an empty
-  build folder has not been run. The whole target takes about 8 hours here
-  (run 13 and run 14: 3 hours 43 minutes to A's views, 62 minutes for A's
-  sign-off and 12 for A's checks, 1 hour 58 minutes for B's build and
+  build folder has not yet ended. Run after run, its stages took about 8
+  hours (runs 13 and 14: 3 hours 43 minutes to A's views, 62 minutes for
+  A's sign-off and 12 for A's checks, 1 hour 58 minutes for B's build and
   views, 68 minutes for B's sign-off and 3 for B's checks), longer than a
-  session may run before it lands. The candidate's verdicts come from one
-  build folder in which `make signoff` was started three times, as said
-  above. Routing B's moved pin nets incrementally, in place of the full
-  route (75 minutes in run 14), might save up to an hour; it was not
-  tried.
+  session may run before it lands. Commit 9ec2804 overlaps B's last stages
+  and A's checks with A's sign-off, and run 15 started the target from an
+  empty folder at that commit; it had not ended when this commit landed.
+  Routing B's moved pin nets incrementally, in place of the full route (75
+  minutes in run 14), might save up to another hour; it was not tried.
 * Revision B's script runs one pass of edits and a full route, then a Vt
   stage on the extracted layout; it does not repeat the pair while its
   figures differ from sign-off's. In run 14 the edit session read
@@ -204,7 +210,7 @@ Other targets:
 | `make bench` | `signoff run signoff/che.toml --only lock,design,bench` |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final`, `make eco`, `make gds` | the flow stages, each saved as a database under `build/flow` and redone when its inputs' content changes; the ECO stage works on the routed database (`flow/eco.tcl`: port buffers, clock-pin slew, the sample inputs' hold buffers, port register skew, setup and hold repair; `flow/eco_route.tcl`: detailed routing), and the GDS is streamed from its layout |
 | `make flow-report` | placed timing, cell counts, SLVT share, revision B's bus slack and the layout picture |
-| `make signoff` | builds revision A to GDS with its views and runs `signoff run signoff/che.toml --record` and A's own checks, then builds revision B with its views and runs `signoff run signoff/che_b.toml --record` (8 jobs each) and B's checks. The checks: the scan flush through all 17 chains of each revision's final netlist, the four-state reset simulation, the floorplan, pin, SLVT and cell-count targets on the final layout (and the same on a bad layout, which must fail), the clock tree report against the specification's targets with its open rows (and two bad inputs, which must fail), the ECO judge's bad inputs, and B's frozen check (and its bad input); it fails if any of them fails or if a verdict is not SIGNOFF PASS |
+| `make signoff` | builds revision A to GDS with its views and revision B through its detailed route, then runs `signoff run signoff/che.toml --record` while B's extraction, Vt swaps and views and then A's own checks run beside it, then `signoff run signoff/che_b.toml --record` (8 jobs each) and B's checks; no two sign-off runs, and no sign-off run and detailed route, share the machine. The checks: the scan flush through all 17 chains of each revision's final netlist, the four-state reset simulation, the floorplan, pin, SLVT and cell-count targets on the final layout (and the same on a bad layout, which must fail), the clock tree report against the specification's targets with its open rows (and two bad inputs, which must fail), the ECO judge's bad inputs, and B's frozen check (and its bad input); it fails if any of them fails or if a verdict is not SIGNOFF PASS |
 | `make scan-flush`, `make scan-flush-bad` | the scan flush on the placed database, and on a chain list one flop short and a netlist with a cut chain, which must fail |
 | `make clock-report`, `make clock-report-bad`, `make clock-report-pending-bad` | the clock tree against the specification's targets at SS, TT and FF, with the open rows of `flow/clock_pending.tcl`; the same against impossible targets, and with a row whose target is met, both of which must fail |
 | `make views` | the hand-off views of both revisions (GDS, netlist, LEF, Liberty at SS/TT/FF, SPEF, SDCs, pin table) |
