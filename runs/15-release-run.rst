@@ -108,7 +108,63 @@ The rest of A's build, by the run's log and stamps:
        byte
 
 So A's layout of record rebuilt unchanged from committed files, in 3 hours
-26 minutes against run 13's 3 hours 43. B's edits began at 10:44.
+26 minutes against run 13's 3 hours 43.
+
+Revision B, by the run's log and stamps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time (UTC)
+     - result
+   * - B's edits on A's final database
+     - 10:44 to 10:48
+     - as run 14: reference slack +1.3 ps setup at SS, +7.3 ps hold at FF;
+       the 66 angle pins moved north and their wires taken off; 0
+       instances added, removed, resized or moved
+   * - B's full detailed route, alone on the machine
+     - 10:48 to 11:58
+     - 0 violations
+   * - A's sign-off starts in the background
+     - 11:58
+     - see below
+   * - B's extraction, reports and GDS; Vt swaps; views (beside A's
+       sign-off)
+     - 11:58 to 12:27
+     - as run 14: -6.0 ps setup at SS after routing, one pass of 17 swaps
+       to SLVT, then +6.6 / +106.8 / +142.9 ps setup and +16.4 / +10.7 /
+       +7.3 ps hold at SS / TT / FF; ``revb/6_final.odb`` has the same
+       SHA-1 as run 14's (532d1db660ccb2d934e291e94775befb481ece7d); the
+       built LEF, pin table and three Liberty models equal the committed
+       ``views/b`` byte for byte
+   * - A's own checks (beside A's sign-off)
+     - 12:27 to about 12:50
+     - scan flush through all 17 chains of A's final netlist PASS (165 s);
+       four-state reset simulation 615 samples, 0 with unknown outputs;
+       floorplan and cell targets 0 failures, and 3 on the bad layout as
+       expected; the clock report with its open rows printed as OPEN, and
+       both of its bad inputs failed as expected; the ECO judge's two bad
+       inputs failed as expected; scan leaf report and B's budgets on A's
+       layout ran
+   * - A's sign-off ends
+     - 12:57
+     - **SIGNOFF PASS che: 28 passed; not applicable: lock, frozen,
+       antenna, levels, faults, record**; figures as run 13 (setup +1.3
+       ps, hold +7.3 ps, 83.484 mW, 516,110 um); ``make signoff`` printed
+       ``signoff: revision A signed off and its own checks passed``
+   * - B's sign-off starts
+     - 12:57
+     - running when this record landed (run 14's took 68 minutes), then
+       B's checks
+
+``lock`` reads N/A, as in runs 13 and 14: the clone lies in
+``/var/cache``, where no locked limits sit beside it.
+
+Revision A is thus signed off, with every one of A's own checks passing,
+by one ``make signoff`` from a fresh clone with no build folder, not yet
+ended. Whether the target ends with B signed off and exits 0 is not known
+at this record's commit: that is for the next record.
 
 The record is brought up to date as the run goes on; what it has not yet
 reached is not claimed.

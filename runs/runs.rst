@@ -182,7 +182,7 @@ and the DRC count is the detailed router's.
 
    * - 15
      - run 06's RTL; make signoff from a fresh clone of 9ec2804 with no build folder
-     - A rebuilt to GDS and views, its final database the same as run 13's by SHA-1; running when this row landed
+     - A and B rebuilt with the same final databases as runs 13 and 14 by SHA-1; SIGNOFF PASS che with A's checks passing; B's sign-off running when this row landed
      - +1.3 SS routed, A (ECO judge)
      - see record
      - +7.3 FF routed, A (ECO judge)

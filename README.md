@@ -41,9 +41,11 @@ signoff`: a fresh clone of commit 9ec2804 with no build folder, started at
 07:18 UTC on 2026-12-27. Commit 9ec2804 changes only the target's order
 (B's detailed route first, then A's sign-off beside B's last stages and
 A's own checks), which should bring it from about 8 hours to about 7 and a
-quarter, inside a session. It was still running when this commit landed;
-its databases up to the stages named in its record are the same, by SHA-1,
-as run 13's. Its verdicts are not yet recorded.
+quarter, inside a session. It rebuilt A's and B's final databases
+with the same SHA-1 as runs 13 and 14 and views equal to the committed
+ones, and at 12:57 A's part ended in **SIGNOFF PASS che** with every one of
+A's own checks passing. B's sign-off was still running when this commit
+landed, so the target's end and exit status are not yet recorded.
 
 ## Targets and results
 
@@ -143,7 +145,8 @@ Open, with their causes:
   views, 68 minutes for B's sign-off and 3 for B's checks), longer than a
   session may run before it lands. Commit 9ec2804 overlaps B's last stages
   and A's checks with A's sign-off, and run 15 started the target from an
-  empty folder at that commit; it had not ended when this commit landed.
+  empty folder at that commit; it signed A off at 12:57, 5 hours 39
+  minutes in, and had not ended when this commit landed.
   Routing B's moved pin nets incrementally, in place of the full route (75
   minutes in run 14), might save up to another hour; it was not tried.
 * Revision B's script runs one pass of edits and a full route, then a Vt
