@@ -236,7 +236,9 @@ built files there, and sign-off's ``rebuilt`` check fails while they differ
 from the views built from the layout of record. The committed views of
 revision A are run 13's, written from the ECO stage's layout, and those of
 revision B are run 14's, written from B's layout after its Vt swaps on run
-13's layout of A.
+13's layout of A. Release 1.0's ``make signoff`` (run 15, from an empty
+build folder at commit 9ec2804) built all of them again from its own
+layouts, byte for byte the same as the committed ones.
 
 Timing models
 -------------

@@ -153,21 +153,39 @@ Revision B, by the run's log and stamps:
        antenna, levels, faults, record**; figures as run 13 (setup +1.3
        ps, hold +7.3 ps, 83.484 mW, 516,110 um); ``make signoff`` printed
        ``signoff: revision A signed off and its own checks passed``
-   * - B's sign-off starts
-     - 12:57
-     - running when this record landed (run 14's took 68 minutes), then
-       B's checks
+   * - B's sign-off
+     - 12:57 to about 13:55
+     - **SIGNOFF PASS che_b: 29 passed; not applicable: lock, antenna,
+       levels, faults, record**; figures as run 14 (setup +5.5 ps, hold
+       +7.3 ps, 83.486 mW, 518,520 um, ``eco_changed_cells`` 17, bench
+       latency 61,396 cycles)
+   * - B's own checks
+     - about 13:55 to 13:57
+     - scan flush through all 17 chains of B's final netlist PASS (181 s);
+       the frozen check compared 15,391 flops, clock gates, clock cells and
+       SRAMs of A's and B's final databases, 0 failures, and its bad input
+       (one flop moved, one SRAM changed) failed with 2 failures, as
+       expected
+   * - ``make signoff`` ends
+     - 13:57
+     - exit status 0; 6 h 39 min 1 s of wall clock (GNU time), peak
+       resident memory 41.3 GB (A's detailed route), uninterrupted
 
 ``lock`` reads N/A, as in runs 13 and 14: the clone lies in
 ``/var/cache``, where no locked limits sit beside it.
 
-Revision A is thus signed off, with every one of A's own checks passing,
-by one ``make signoff`` from a fresh clone with no build folder, not yet
-ended. Whether the target ends with B signed off and exits 0 is not known
-at this record's commit: that is for the next record.
+Both revisions are thus signed off, and every one of the project's own
+checks for each passed, in one uninterrupted ``make signoff`` from a fresh
+clone of commit 9ec2804 with no build folder, in 6 hours 39 minutes, which
+ended with exit status 0. Its two sign-off logs and B's checks' verdicts
+are excerpted in ``reports/15-signoff.txt``. The
+``runs/signoff.csv`` that ``--record`` wrote in the clone equals the one
+committed from runs 13 and 14, figure for figure.
 
-The record is brought up to date as the run goes on; what it has not yet
-reached is not claimed.
+The target ended after the six-hour landing time of the session in which
+it ran, so its end was written into this record in the next session, from
+the run's log, which was kept in ``/var/cache``. Nothing was run again for
+it.
 
 CI beside the run
 -----------------

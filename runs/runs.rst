@@ -182,7 +182,7 @@ and the DRC count is the detailed router's.
 
    * - 15
      - run 06's RTL; make signoff from a fresh clone of 9ec2804 with no build folder
-     - A and B rebuilt with the same final databases as runs 13 and 14 by SHA-1; SIGNOFF PASS che with A's checks passing; B's sign-off running when this row landed
+     - A and B rebuilt with the same final databases as runs 13 and 14 by SHA-1; SIGNOFF PASS che and SIGNOFF PASS che_b with every own check of both passing; make signoff exit 0 in 6 h 39 min, uninterrupted (release 1.0)
      - +1.3 SS routed, A (ECO judge)
      - see record
      - +7.3 FF routed, A (ECO judge)

@@ -27,25 +27,20 @@ same build folder, `make signoff` at commit 5466e74 then signed off both
 revisions, **SIGNOFF PASS che** and **SIGNOFF PASS che_b**, ran every one of
 the project's own checks for both, and exited 0.
 
-This landing's commit is the candidate for release 1.0, and is not yet
-called release 1.0, for one reason: the release asks for one `make
-signoff` from a clean checkout with an empty build folder. The build folder
-of runs 13 and 14 was begun empty by `make signoff`, and `make signoff` was
-started in it three times, at commits b6a723a, 0d49433 and 5466e74, after
-the committed views of A and then of B were found stale and were copied
-from the build; B's build and views ran as `make views-b` between the
-second and the third start. No stage input changed between them, so the
-content hashes kept every stage. Run 15
-([runs/15-release-run.rst](runs/15-release-run.rst)) is that one `make
-signoff`: a fresh clone of commit 9ec2804 with no build folder, started at
-07:18 UTC on 2026-12-27. Commit 9ec2804 changes only the target's order
-(B's detailed route first, then A's sign-off beside B's last stages and
-A's own checks), which should bring it from about 8 hours to about 7 and a
-quarter, inside a session. It rebuilt A's and B's final databases
-with the same SHA-1 as runs 13 and 14 and views equal to the committed
-ones, and at 12:57 A's part ended in **SIGNOFF PASS che** with every one of
-A's own checks passing. B's sign-off was still running when this commit
-landed, so the target's end and exit status are not yet recorded.
+Release 1.0 is run 15 ([runs/15-release-run.rst](runs/15-release-run.rst)):
+one `make signoff` from a fresh clone of commit 9ec2804 with no build folder,
+started at 07:18 UTC on 2026-12-27, uninterrupted. It rebuilt A's and B's
+final databases with the same SHA-1 as runs 13 and 14 and views equal to the
+committed ones, signed both off (**SIGNOFF PASS che**, 28 passed, at 12:57;
+**SIGNOFF PASS che_b**, 29 passed, at about 13:55), ran every one of the
+project's own checks for both, and exited 0 after 6 hours 39 minutes. Since
+9ec2804 only the records and this README have changed. Runs 13 and 14 had
+reached the same databases and verdicts in one build folder in which `make
+signoff` was started three times, at three commits, while the committed views
+of A and B were brought up to date; commit 9ec2804 changed only the target's
+order (B's detailed route first, then A's sign-off beside B's last stages and
+A's own checks), which brought the whole target from about 8 hours to 6 hours
+39 minutes.
 
 ## Targets and results
 
@@ -54,10 +49,12 @@ the build that it made from an empty folder (`signoff run signoff/che.toml
 -j 8 --record`, then A's own checks); run 14's `make signoff` at commit
 5466e74 read the same figures. Revision B's come from run 14, on run 13's
 layout of A: `signoff run signoff/che_b.toml -j 8 --record` and B's own
-checks in that `make signoff`. Earlier runs are named where a figure
-changed.
+checks in that `make signoff`. Run 15, release 1.0's `make signoff` from an
+empty folder at commit 9ec2804, rebuilt both final databases bit for bit and
+read every figure of both columns again (its `runs/signoff.csv` equals the
+committed one). Earlier runs are named where a figure changed.
 
-| target | goal | revision A (run 13) | revision B (run 14) | status |
+| target | goal | revision A (run 13, commit 0d49433; run 15 at 9ec2804 the same) | revision B (run 14, commit 5466e74; run 15 at 9ec2804 the same) | status |
 |---|---|---|---|---|
 | setup, signed off, SS | slack >= 0 | +1.3 ps (run 10: +5.6 ps) | +5.5 ps (func_b, `ang_ready` at 45%; after routing -6.0 ps, mended by 17 Vt swaps; run 10: +7.1 ps) | met |
 | hold, signed off, SS / TT / FF | slack >= 0 | +16.5 / +10.7 / +7.3 ps | +16.4 / +10.7 / +7.3 ps | met |
@@ -83,8 +80,9 @@ changed.
 | bench, gatesim | every run passes | 16 of 16, 24 of 24 | 16 of 16, 24 of 24 (on B's netlist) | met |
 | mutants | 26 of 30, 14 of 20 | pass | pass | met |
 | equivalence, crossings | pass | pass | pass | met |
-| CI time | under 20 minutes | 1,210 s, `.ci/run` on a clean clone of commit 2a6bfa7 with an empty HOME, alone on the machine (run 14's record): its multi-threaded flow steps ran 26 to 45% slower than in run 13's 1,006 s at commit 0d31a32 (global placement 574 s against 426 s) while single-threaded synthesis took 181 s against 183 s; the cause was not traced. A rerun at commit a0ee089, alone with 14 flow threads, took 1,039 s, and its global placement (463 s) was no faster than 8 threads' 426 s at 0d31a32. The landing of 7c7aa85 took 1,032 s in CI; at commit 9ec2804, beside run 15's synthesis and placement, CI passed in 1,028 s (run 15's record) | | missed once (1,210 s) in five runs |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, lock N/A outside the usual checkout (`make signoff` in the folder that it began empty; again in run 14) | SIGNOFF PASS, 29 checks passed, lock N/A outside the usual checkout (`make signoff` at commit 5466e74) | met |
+| CI time | under 20 minutes | 1,210 s, `.ci/run` on a clean clone of commit 2a6bfa7 with an empty HOME, alone on the machine (run 14's record): its multi-threaded flow steps ran 26 to 45% slower than in run 13's 1,006 s at commit 0d31a32 (global placement 574 s against 426 s) while single-threaded synthesis took 181 s against 183 s; the cause was not traced. A rerun at commit a0ee089, alone with 14 flow threads, took 1,039 s, and its global placement (463 s) was no faster than 8 threads' 426 s at 0d31a32. The landings of 7c7aa85 and d96c79e took 1,032 s and 1,025 s in CI; at commit 9ec2804, beside run 15's synthesis and placement, CI passed in 1,028 s (run 15's record) | | missed once (1,210 s) in five runs |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed (`make signoff` in the folder that it began empty; again in runs 14 and 15) | SIGNOFF PASS, 29 checks passed (`make signoff` at commit 5466e74; again in run 15) | met |
+| locked limits | the project's copies equal the locked files | `signoff lock` in the usual checkout at commit d96c79e, on 2026-12-27: LOCK PASS, 0 of 1 locked files missing or changed. The `lock` check of `signoff run` reads N/A in runs 13 to 15, because their clones lie in `/var/cache` with no locked limits beside them | the same locked file | met |
 
 ## Status
 
@@ -97,17 +95,23 @@ its frozen check, the hand-off views of both revisions (`make views`), and
 `make signoff`, which builds revision A and B's route, then signs A off
 beside B's last stages and A's own checks, then signs B off and runs B's
 checks (the order since commit 9ec2804); both revisions signed off in run 14's `make signoff`,
-with every check of the project passing. The RTL is frozen as of commit
+with every check of the project passing, and again in release 1.0's (run 15's)
+uninterrupted `make signoff` from an empty folder, which exited 0 in 6 hours
+39 minutes. The RTL is frozen as of commit
 f5bd366 (see
 the specification's RTL freeze section). Each of the three surviving control
 mutants is proved equivalent at its unit's outputs, with the steps of the
 argument that are read from the RTL listed in `formal/mutants.rst`. CI
-installs what it needs; the last landing's CI run passed in 1,032 s.
+installs what it needs; the last landing's CI run (commit d96c79e) passed in
+1,025 s.
 Revision B's bus budgets on A's routed layout meet with the 10 ps to spare
 that A's closure asks for (run 13: the sample bus at B's 65% +33.2 ps
 setup at SS and +13.7 ps hold at FF).
 
-Open, with their causes:
+Open, with their causes. Release 1.0 is signed off by the sign-off command
+for both revisions, but it does not meet every target of the specification:
+the 13 clock tree targets below, which the command does not measure, stay
+missed in both revisions after the attempts listed, with their best figures.
 
 * The clock tree misses 13 of the specification's 53 targets on run 13's
   layout, each a row of `flow/clock_pending.tcl` with its figure and cause,
@@ -138,15 +142,12 @@ Open, with their causes:
   buffers in place of 1,378, but was not routed, so its routed slew is not
   measured. The item stays open with that trial as its best figure; the
   flow keeps the order by location.
-* One uninterrupted `make signoff` from a clean checkout with an empty
-  build folder has not yet ended. Run after run, its stages took about 8
-  hours (runs 13 and 14: 3 hours 43 minutes to A's views, 62 minutes for
-  A's sign-off and 12 for A's checks, 1 hour 58 minutes for B's build and
-  views, 68 minutes for B's sign-off and 3 for B's checks), longer than a
-  session may run before it lands. Commit 9ec2804 overlaps B's last stages
-  and A's checks with A's sign-off, and run 15 started the target from an
-  empty folder at that commit; it signed A off at 12:57, 5 hours 39
-  minutes in, and had not ended when this commit landed.
+* `make signoff` from an empty folder takes 6 hours 39 minutes (run 15),
+  longer than the six hours in which a session lands its work, so its end
+  is recorded in the session after the one that starts it. Its three
+  detailed routes take more than half of it: A's stock route (64 minutes),
+  the ECO stage's route with extraction and judge (79 minutes) and B's full
+  route (70 minutes).
   Routing B's moved pin nets incrementally, in place of the full route (75
   minutes in run 14), might save up to another hour; it was not tried.
 * Revision B's script runs one pass of edits and a full route, then a Vt
