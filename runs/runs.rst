@@ -191,6 +191,17 @@ and the DRC count is the detailed router's.
      - 107,011 final, A
      - 15,771 (A)
      - `15-release-run.rst`_
+   * - 16
+     - run 06's RTL; trial on run 15's B edits
+     - B's detailed route done incrementally (flow/trials/revb_route_incremental.tcl): stopped on DRT-1231 at a pin of an untouched scan flop in the 0th iteration, after 9 min 57 s; not taken
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `16-trial-revb-incremental-route.rst`_
 
 .. _01-first-synthesis.rst: 01-first-synthesis.rst
 .. _02-first-placement.rst: 02-first-placement.rst
@@ -207,3 +218,4 @@ and the DRC count is the detailed router's.
 .. _13-release-build.rst: 13-release-build.rst
 .. _14-revision-b.rst: 14-revision-b.rst
 .. _15-release-run.rst: 15-release-run.rst
+.. _16-trial-revb-incremental-route.rst: 16-trial-revb-incremental-route.rst

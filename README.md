@@ -148,8 +148,11 @@ missed in both revisions after the attempts listed, with their best figures.
   detailed routes take more than half of it: A's stock route (64 minutes),
   the ECO stage's route with extraction and judge (79 minutes) and B's full
   route (70 minutes).
-  Routing B's moved pin nets incrementally, in place of the full route (75
-  minutes in run 14), might save up to another hour; it was not tried.
+  Routing B incrementally, with every wire but the 66 angle pin nets' kept,
+  was tried in run 16 ([runs/16-trial-revb-incremental-route.rst](runs/16-trial-revb-incremental-route.rst)):
+  the router stopped on DRT-1231 at a pin of an untouched scan flop 10
+  minutes in, as A's ECO stage had in run 08, and its 0th iteration ran at
+  the full route's pace, so the flow keeps the full route.
 * Revision B's script runs one pass of edits and a full route, then a Vt
   stage on the extracted layout; it does not repeat the pair while its
   figures differ from sign-off's. In run 14 the edit session read
