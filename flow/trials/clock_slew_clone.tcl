@@ -44,8 +44,8 @@ proc trial_clone_driver {net_name pins x y name new_net} {
     return 0
   }
   set master [get_property $inst ref_name]
-  set in_port [get_property $inputs port_name]
-  set out_port [get_property $driver port_name]
+  set in_port [get_property $inputs lib_pin_name]
+  set out_port [get_property $driver lib_pin_name]
   make_instance $name $master
   make_net $new_net
   connect_pin [get_full_name $input_net] $name/$in_port
