@@ -55,7 +55,10 @@ proc trial_clone_driver {net_name pins x y name new_net} {
     disconnect_pin $net_name $pin_name
     connect_pin $new_net $pin_name
   }
-  [[ord::get_db_block] findNet $new_net] setSigType CLOCK
+  set db_net [[ord::get_db_block] findNet $new_net]
+  if {$db_net ne "NULL" && $db_net ne ""} {
+    $db_net setSigType CLOCK
+  }
   place_inst -name $name -location [list $x $y] -status PLACED
   eco_say [format "clock driver copy %s (%s) of %s on %s at (%.1f, %.1f) um for %d loads" \
     $name $master [get_full_name $inst] [get_full_name $input_net] $x $y [llength $pins]]
