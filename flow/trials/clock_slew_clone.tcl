@@ -9,8 +9,9 @@
 # targets are taken with 2 ps to spare (38 / 28 / 21 ps at SS / TT / FF),
 # since the first trial's worst pin at FF read 25.8 ps after routing. A net
 # whose driver is not a one-input cell keeps the inserted buffer. SRAM clock
-# pins are handled as in the flow. flow/trials/clock_slew_trial.sh sources
-# this file after flow/eco_common.tcl in a scratch clone.
+# pins are handled as in the flow. When every group of a net has a pin
+# over, the group nearest the driver stays on it. flow/trials/clock_slew_trial.sh
+# sources this file after flow/eco_common.tcl in a scratch clone.
 
 # 1 when a clock pin's slew is over its target at any corner
 proc trial_pin_over {pin corner_limits macro_limit} {
@@ -139,7 +140,38 @@ proc eco_clock_slew {prefix} {
       lappend groups $group
       set loads $rest
     }
+    # When every group has a pin over its target, the group nearest the
+    # driver stays on it: split off them all, the driver would drive nothing
+    # (DRT-0222 in the trial's first attempt)
+    set keep -1
+    set all_over 1
+    set nearest 1e9
+    set driver_pin [get_pins -quiet -of_objects $net -filter "direction == output"]
+    lassign [expr {[llength $driver_pin] == 1 ? [eco_pin_xy $driver_pin] : {0 0}}] dx dy
+    set index 0
     foreach group $groups {
+      set group_over 0
+      foreach load $group {
+        set group_over [expr {$group_over || [lindex $load 4]}]
+        set distance [expr {abs([lindex $load 1] - $dx) + abs([lindex $load 2] - $dy)}]
+        if {$distance < $nearest} {
+          set nearest $distance
+          set keep $index
+        }
+      }
+      set all_over [expr {$all_over && $group_over}]
+      incr index
+    }
+    if {!$all_over} {
+      set keep -1
+    }
+    set index -1
+    foreach group $groups {
+      incr index
+      if {$index == $keep} {
+        eco_say "group of [llength $group] loads nearest the driver of $net_name stays on it"
+        continue
+      }
       set worst 0.0
       set x 0.0
       set y 0.0
