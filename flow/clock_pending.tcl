@@ -28,7 +28,7 @@ set clock_pending {
   {group_skew_ps fast clk skew in u_bin_transform}
     "45.4 ps (run 10; 50 ps target at SS met). Not traced."
   {pin_slew_ps slow slew at register clock pins}
-    "57.3 ps (run 10). The tree's leaves hold up to 24 pins within 40 um, and the ECO stage buffers a group of register pins only over 50 ps at TT (sign-off's 60 ps less margin), not over the specification's 30 ps; the lower threshold was not tried."
+    "57.3 ps (run 10). The tree's leaves hold up to 24 pins within 40 um, and the ECO stage buffers a group of register pins only over 50 ps at TT (sign-off's 60 ps less margin), not over the specification's 30 ps. Run 17's trial of the ECO stage at the specification's targets by corner (flow/trials/clock_slew_by_corner.tcl, not in the flow) read 33.9 / 26.4 / 25.8 ps at SS / TT / FF with timing met, but widened the skew in u_bin_transform at SS to 70.1 ps and in u_regs at FF to 32.9 ps."
   {pin_slew_ps typical slew at register clock pins}
     "49.6 ps (run 10), as at SS; sign-off's own limit of 60 ps at TT is met."
   {pin_slew_ps fast slew at register clock pins}

@@ -202,6 +202,17 @@ and the DRC count is the detailed router's.
      - 
      - 
      - `16-trial-revb-incremental-route.rst`_
+   * - 17
+     - run 06's RTL; trials on run 15's layout before the ECO stage
+     - A's ECO stage with the register clock-pin slew targets by corner, two trials (not in the flow): trial 1, a buffer behind the driver, met timing and 42 of 53 clock targets (run 13: 40), register clock-pin slew 33.9 / 26.4 / 25.8 ps; trial 2, copies of the driver, failed the ECO judge
+     - +2.9 SS routed (trial 1, ECO judge)
+     - 
+     - +4.8 FF routed (trial 1, ECO judge)
+     - 
+     - 0
+     - 
+     - 
+     - `17-trial-clock-pin-slew.rst`_
 
 .. _01-first-synthesis.rst: 01-first-synthesis.rst
 .. _02-first-placement.rst: 02-first-placement.rst
@@ -219,3 +230,4 @@ and the DRC count is the detailed router's.
 .. _14-revision-b.rst: 14-revision-b.rst
 .. _15-release-run.rst: 15-release-run.rst
 .. _16-trial-revb-incremental-route.rst: 16-trial-revb-incremental-route.rst
+.. _17-trial-clock-pin-slew.rst: 17-trial-clock-pin-slew.rst

@@ -125,7 +125,17 @@ missed in both revisions after the attempts listed, with their best figures.
   gates (`flow/trials`) have not reached it. Unit skews in four units, the
   global skew at FF, and the register clock-pin slew against the
   specification's 40 / 30 / 23 ps (sign-off's 60 ps at TT is met) stay open
-  with it.
+  with it. Run 17 ([runs/17-trial-clock-pin-slew.rst](runs/17-trial-clock-pin-slew.rst))
+  found that only 64 of the 14,264 register clock pins read over 30 ps at
+  TT, on a few leaves with spread-out loads, and tried the ECO stage with
+  the specification's slew targets by corner: with a buffer behind the
+  driver (trial 1) timing closed in one round and the register clock-pin
+  slew read 33.9 / 26.4 / 25.8 ps, meeting SS and TT, and 42 of the 53
+  targets were met, but the skew in `u_bin_transform` at SS (70.1 ps) and
+  in `u_regs` at FF (32.9 ps) broke; with copies of the driver (trial 2)
+  the slew grew to 73.9 ps. Neither trial is in the flow, which would
+  change both layouts of record; the rows of `flow/clock_pending.tcl`
+  describe the layout of record.
 * The scan chains are stitched by location, not by clock leaf: on run 10's
   final layout they change leaf 5,647 times where an order by leaf leaves
   1,013, and 1,815 of the 1,822 cells on the shift paths sit between two
