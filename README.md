@@ -35,9 +35,9 @@ committed ones, signed both off (**SIGNOFF PASS che**, 28 passed, at 12:57;
 **SIGNOFF PASS che_b**, 29 passed, at about 13:55), ran every one of the
 project's own checks for both, and exited 0 after 6 hours 39 minutes. Since
 9ec2804 no stage of the flow and no stage input has changed: later commits
-changed the records, this README, `doc/integration.rst`, the trial scripts in
-`flow/trials` and the
-reasons in the open rows of `flow/clock_pending.tcl`. Runs 13 and 14 had
+changed the records, this README, `doc/integration.rst`, the trial scripts
+in `flow/trials` and the reasons in the open rows of `flow/clock_pending.tcl`.
+Runs 13 and 14 had
 reached the same databases and verdicts in one build folder in which `make
 signoff` was started three times, at three commits, while the committed views
 of A and B were brought up to date; commit 9ec2804 changed only the target's
