@@ -83,7 +83,7 @@ committed one). Earlier runs are named where a figure changed.
 | bench, gatesim | every run passes | 16 of 16, 24 of 24 | 16 of 16, 24 of 24 (on B's netlist) | met |
 | mutants | 26 of 30, 14 of 20 | pass | pass | met |
 | equivalence, crossings | pass | pass | pass | met |
-| CI time | under 20 minutes | 1,210 s, `.ci/run` on a clean clone of commit 2a6bfa7 with an empty HOME, alone on the machine (run 14's record): its multi-threaded flow steps ran 26 to 45% slower than in run 13's 1,006 s at commit 0d31a32 (global placement 574 s against 426 s) while single-threaded synthesis took 181 s against 183 s; the cause was not traced. A rerun at commit a0ee089, alone with 14 flow threads, took 1,039 s, and its global placement (463 s) was no faster than 8 threads' 426 s at 0d31a32. The landings of 7c7aa85 and d96c79e took 1,032 s and 1,025 s in CI; at commit 9ec2804, beside run 15's synthesis and placement, CI passed in 1,028 s (run 15's record). At commit 8e571d3 (release 1.0's records), alone on the machine with an empty HOME, it passed in 950 s, with global placement in 407 s | | missed once (1,210 s) in the seven runs named here |
+| CI time | under 20 minutes | 1,210 s, `.ci/run` on a clean clone of commit 2a6bfa7 with an empty HOME, alone on the machine (run 14's record): its multi-threaded flow steps ran 26 to 45% slower than in run 13's 1,006 s at commit 0d31a32 (global placement 574 s against 426 s) while single-threaded synthesis took 181 s against 183 s; the cause was not traced. A rerun at commit a0ee089, alone with 14 flow threads, took 1,039 s, and its global placement (463 s) was no faster than 8 threads' 426 s at 0d31a32. The landings of 7c7aa85 and d96c79e took 1,032 s and 1,025 s in CI; at commit 9ec2804, beside run 15's synthesis and placement, CI passed in 1,028 s (run 15's record). At commit 8e571d3 (release 1.0's records), alone on the machine with an empty HOME, it passed in 950 s, with global placement in 407 s; at commit f8583d9, alone again, in 1,109 s, with global placement in 615 s and the same placed database (by SHA-1), for a cause not traced | | missed once (1,210 s) in the eight runs named here |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed (`make signoff` in the folder that it began empty; again in runs 14 and 15) | SIGNOFF PASS, 29 checks passed (`make signoff` at commit 5466e74; again in run 15) | met |
 | locked limits | the project's copies equal the locked files | `signoff lock` in the usual checkout at commit d96c79e, on 2026-12-27: LOCK PASS, 0 of 1 locked files missing or changed. The `lock` check of `signoff run` reads N/A in runs 13 to 15, because their clones lie in `/var/cache` with no locked limits beside them | the same locked file | met |
 
