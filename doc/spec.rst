@@ -137,7 +137,9 @@ period of 1,024 chips and chips 0 to 127 are its cyclic prefix. Each stream's
 pair Ga128, Gb128 follows the Golay recursion with delays D = (1, 8, 2, 4,
 16, 32, 64): a_0 = b_0 = (1), and for i = 1 to 7,
 a_i(n) = W_i a_(i-1)(n) + b_(i-1)(n - D_i),
-b_i(n) = W_i a_(i-1)(n) - b_(i-1)(n - D_i). The weights W are:
+b_i(n) = W_i a_(i-1)(n) - b_(i-1)(n - D_i). The sequences are sent as
+Ga128(n) = a_7(128 - n) and Gb128(n) = b_7(128 - n), n = 1 to 128, as in IEEE
+802.11ad, so chip 0 of Ga128 is a_7(127). The weights W are:
 
 .. list-table::
    :header-rows: 1

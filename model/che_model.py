@@ -61,7 +61,8 @@ def golay_pair(weights):
         a, b = ([weight * u + v for u, v in zip(padded, shifted)],
                 [weight * u - v for u, v in zip(padded, shifted)])
     assert len(a) == 128 and all(abs(v) == 1 for v in a + b)
-    return a, b
+    # Sent in reverse order, Ga128(n) = a_7(128 - n) for n = 1 to 128, as in IEEE 802.11ad
+    return a[::-1], b[::-1]
 
 
 def block_sequence(stream):

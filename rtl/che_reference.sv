@@ -34,11 +34,14 @@ module che_reference (
 
   // Build Ga and Gb sign bits of one stream, 1 for -1
   // The two halves of each step never overlap, so the recursion is carried out
-  // on sign bits and a mask of the positions filled so far.
+  // on sign bits and a mask of the positions filled so far. The sequences are
+  // sent in reverse order, chip n of Ga being a_7(127 - n), as in IEEE 802.11ad.
   function automatic logic [255:0] golay_pair(input logic [1:0] t);
     logic [127:0] filled;
     logic [127:0] a;
     logic [127:0] b;
+    logic [127:0] ga;
+    logic [127:0] gb;
     logic [127:0] weighted;
     logic [6:0]   plus;
     plus = plus_weights(t);
@@ -51,7 +54,11 @@ module che_reference (
       b = weighted | ((~b & filled) << golay_delay(i));
       filled = filled | (filled << golay_delay(i));
     end
-    return {b, a};
+    for (int n = 0; n < 128; n++) begin
+      ga[n] = a[127 - n];
+      gb[n] = b[127 - n];
+    end
+    return {gb, ga};
   endfunction
 
   localparam logic [1023:0] GOLAY = {golay_pair(2'd3), golay_pair(2'd2), golay_pair(2'd1), golay_pair(2'd0)};
