@@ -1,11 +1,18 @@
 # zelienople-che build
 
-TAPS ?= 48
+# The number of taps has one default, the top module's parameter in rtl/che.sv;
+# TAPS given to make overrides it for the model, the tests and the flow.
+ifeq ($(origin TAPS),undefined)
+TAPS := $(shell sed -n 's/^ *parameter int TAPS = \([0-9][0-9]*\).*/\1/p' rtl/che.sv)
+endif
+ifeq ($(strip $(TAPS)),)
+$(error no default TAPS found in rtl/che.sv)
+endif
 PYTHON ?= python3
 SIGNOFF ?= signoff
 BUILD := build
 
-.PHONY: all model model-check unit-tests xcheck-bad bench bench-mutants ci
+.PHONY: all model model-check unit-tests reference-bad xcheck-bad bench bench-mutants ci
 
 all: bench
 
@@ -29,9 +36,25 @@ unit-tests:
 	bash tests/unit/run_back.sh
 	bash tests/unit/run_givens.sh
 	bash tests/unit/run_regs.sh
+	sh tests/unit/run_reference.sh
+	$(MAKE) --no-print-directory reference-bad
 	bash scripts/reset_xcheck.sh
 	$(MAKE) --no-print-directory xcheck-bad
 	$(MAKE) --no-print-directory eco-check-bad
+
+# The reference order test on a copy of the generator that sends a_7 and b_7
+# from chip 0 up, in place of the standard's reverse order, must fail
+reference-bad:
+	rm -rf $(BUILD)/reference_bad
+	mkdir -p $(BUILD)/reference_bad
+	cp rtl/che_reference.sv $(BUILD)/reference_bad/
+	sed -i 's/a\[127 - n\]/a[n]/; s/b\[127 - n\]/b[n]/' $(BUILD)/reference_bad/che_reference.sv
+	@if cmp -s rtl/che_reference.sv $(BUILD)/reference_bad/che_reference.sv; then \
+	  echo "reference: the bad copy was not made"; exit 1; fi
+	@echo "reference: expecting the order test to fail on a generator in the recursion's order"
+	@if RTL_DIR=$(abspath $(BUILD)/reference_bad) OUT=$(abspath $(BUILD)/reference_bad/tb) sh tests/unit/run_reference.sh; then \
+	  echo "reference: the order test passed a bad copy"; exit 1; \
+	else echo "reference: the order test failed as expected"; fi
 
 # The four-state check on a copy of the RTL whose ang_valid has no reset must fail
 xcheck-bad:

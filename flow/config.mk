@@ -7,7 +7,6 @@ export PLATFORM = asap7
 export CHE_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 export CHE_ROOT := $(abspath $(CHE_FLOW)/..)
 export CHE_SDC = $(CHE_FLOW)/che_func.sdc
-TAPS ?= 56
 
 # Threads
 # Pin the count, so that placement and routing repeat from run to run. The flow
@@ -22,7 +21,11 @@ export SKIP_REPORT_METRICS = 1
 export VERILOG_FILES = $(sort $(wildcard $(CHE_ROOT)/rtl/*.sv))
 export SDC_FILE = $(CHE_SDC)
 export SYNTH_HDL_FRONTEND = slang
+# The number of taps is the top module's parameter default (rtl/che.sv), the one
+# place that sets it; TAPS given to make overrides it.
+ifneq ($(strip $(TAPS)),)
 export VERILOG_TOP_PARAMS = TAPS $(TAPS)
+endif
 
 # SRAM macros
 SRAM_MASTERS = fakeram7_2048x39 fakeram7_256x32 fakeram_256x64 fakeregfile_64x64
