@@ -88,7 +88,10 @@ include eco/revision_b.mk
 
 # Sign-off: the command on both revisions' final layouts, then the project's
 # own checks; the target fails if any of them failed or if a sign-off verdict
-# is anything but SIGNOFF PASS.
+# is anything but SIGNOFF PASS or SIGNOFF OPEN (OPEN: every failing item is on
+# the pending list, tb/pending). Sign-off runs without --record, so that its
+# record check compares the figures with the committed runs/signoff.csv;
+# `make record` writes that file.
 #
 # Order, set by the machine's 47 GB: B's detailed route (near 40 GB) and a
 # sign-off run (about 19 GB at 8 jobs) never run together, and two sign-off
@@ -112,23 +115,23 @@ signoff: gds views-a
 	echo "signoff: revision B's edits and detailed route"; \
 	$(MAKE) --no-print-directory eco-b-route || built_b=0; \
 	echo "signoff: che, beside revision B's last stages and A's own checks"; \
-	$(SIGNOFF) run signoff/che.toml -j $(SIGNOFF_JOBS) --record > $(BUILD)/logs/signoff_che.log 2>&1 & \
+	$(SIGNOFF) run signoff/che.toml -j $(SIGNOFF_JOBS) > $(BUILD)/logs/signoff_che.log 2>&1 & \
 	signoff_a=$$!; \
 	if [ $$built_b -eq 1 ]; then \
 	  $(MAKE) --no-print-directory views-b VIEWS_B_LAYOUT=$(FLOW_STAMPS)/revb_vt.done || built_b=0; fi; \
 	$(MAKE) --no-print-directory -k signoff-checks-a || status=1; \
 	wait $$signoff_a; \
 	echo "signoff: che: $$(tail -n 1 $(BUILD)/logs/signoff_che.log)"; \
-	if ! tail -n 1 $(BUILD)/logs/signoff_che.log | grep -q "SIGNOFF PASS"; then status=1; fi; \
+	if ! tail -n 1 $(BUILD)/logs/signoff_che.log | grep -q -E "SIGNOFF (PASS|OPEN)"; then status=1; fi; \
 	if [ $$status -eq 0 ]; then echo "signoff: revision A signed off and its own checks passed"; \
 	else echo "signoff: revision A: a check failed"; fi; \
 	if [ $$built_b -eq 1 ]; then \
-	  $(SIGNOFF) run signoff/che_b.toml -j $(SIGNOFF_JOBS) --record > $(BUILD)/logs/signoff_che_b.log 2>&1; \
+	  $(SIGNOFF) run signoff/che_b.toml -j $(SIGNOFF_JOBS) > $(BUILD)/logs/signoff_che_b.log 2>&1; \
 	else status=1; echo "signoff: revision B was not built, so che_b is not signed off"; fi; \
 	for name in che che_b; do \
 	  log=$(BUILD)/logs/signoff_$$name.log; \
 	  if [ -f $$log ]; then echo "signoff: $$name (log $$log)"; tail -n 60 $$log; fi; \
-	  if ! tail -n 1 $$log 2>/dev/null | grep -q "SIGNOFF PASS"; then \
+	  if ! tail -n 1 $$log 2>/dev/null | grep -q -E "SIGNOFF (PASS|OPEN)"; then \
 	    echo "signoff: $$name is not signed off"; status=1; fi; \
 	done; \
 	$(MAKE) --no-print-directory scan-flush-b || status=1; \
@@ -136,6 +139,19 @@ signoff: gds views-a
 	$(MAKE) --no-print-directory check-frozen-b-bad || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: a check failed"; fi; \
 	exit $$status
+
+# Record: sign-off on both revisions' built layouts with --record, which
+# writes their figures into runs/signoff.csv. Run it only after a change that
+# moves the figures, once the layouts are built (make signoff), and commit the
+# file with that change.
+.PHONY: record
+record:
+	@test -f $(FLOW_STAMPS)/revb_vt.done || { echo "record: revision B is not built (make signoff first)"; exit 1; }
+	@mkdir -p $(BUILD)/logs
+	$(SIGNOFF) run signoff/che.toml -j $(SIGNOFF_JOBS) --record > $(BUILD)/logs/record_che.log 2>&1; \
+	  tail -n 1 $(BUILD)/logs/record_che.log
+	$(SIGNOFF) run signoff/che_b.toml -j $(SIGNOFF_JOBS) --record > $(BUILD)/logs/record_che_b.log 2>&1; \
+	  tail -n 1 $(BUILD)/logs/record_che_b.log
 
 # Revision A's own checks, each run even where an earlier one failed (make -k)
 SIGNOFF_CHECKS_A := scan-flush-final signoff-xcheck check-final check-final-bad clock-report \

@@ -97,7 +97,7 @@ check-frozen-b-bad: $(FROZEN_B_DIR)/start.txt $(FROZEN_B_DIR)/final.txt
 
 # Sign-off of revision B at its own budgets
 signoff-b: $(FLOW_STAMPS)/revb_vt.done
-	$(SIGNOFF) run signoff/che_b.toml -j $(SIGNOFF_JOBS) --record
+	$(SIGNOFF) run signoff/che_b.toml -j $(SIGNOFF_JOBS)
 
 # Revision B's bus budgets on revision A's routed layout, one corner a
 # session as sign-off reads them: setup at SS, hold at FF
