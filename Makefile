@@ -140,16 +140,25 @@ signoff: gds views-a
 	if [ $$status -ne 0 ]; then echo "signoff: a check failed"; fi; \
 	exit $$status
 
-# Record: sign-off on both revisions' built layouts with --record, which
-# writes their figures into runs/signoff.csv. Run it only after a change that
-# moves the figures, once the layouts are built (make signoff), and commit the
-# file with that change.
-.PHONY: record
+# Record: sign-off with --record on a revision's built layout, which writes
+# its figures into runs/signoff.csv. Run it only after a change that moves the
+# figures, once the layout and its views are built and the views are copied
+# into views/ (make views-update-a, views-update-b), and commit the file with
+# that change. The two never run side by side (memory, as above).
+.PHONY: record record-a record-b
 record:
-	@test -f $(FLOW_STAMPS)/revb_vt.done || { echo "record: revision B is not built (make signoff first)"; exit 1; }
+	$(MAKE) --no-print-directory record-a
+	$(MAKE) --no-print-directory record-b
+
+record-a:
+	@test -f $(FLOW_STAMPS)/gds.done || { echo "record: revision A is not built"; exit 1; }
 	@mkdir -p $(BUILD)/logs
 	$(SIGNOFF) run signoff/che.toml -j $(SIGNOFF_JOBS) --record > $(BUILD)/logs/record_che.log 2>&1; \
 	  tail -n 1 $(BUILD)/logs/record_che.log
+
+record-b:
+	@test -f $(FLOW_STAMPS)/revb_vt.done || { echo "record: revision B is not built"; exit 1; }
+	@mkdir -p $(BUILD)/logs
 	$(SIGNOFF) run signoff/che_b.toml -j $(SIGNOFF_JOBS) --record > $(BUILD)/logs/record_che_b.log 2>&1; \
 	  tail -n 1 $(BUILD)/logs/record_che_b.log
 
