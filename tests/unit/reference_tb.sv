@@ -1,16 +1,11 @@
-// Reference generator against the first chips of IEEE 802.11ad's Ga128 and Gb128
-//
-// Stream 0 sends the standard's Ga128 and Gb128 in transmit order. The first
-// 16 chips of each, typed in from the standard's tables (1 for +1):
-//   Ga128 = + + - - - - - - - + - + + - - +
-//   Gb128 = - - + + + + + + + - + - - + + -
-// In block 0, stream 0 sends -Gb in segment 1, -Ga in segment 2 and +Gb in
-// segment 3 (the specification's Reference sequences section), with no flip of
-// the block. The generator's sign bit is 1 for -1.
+// Reference chip order testbench
 
 module reference_tb;
 
-  localparam logic [15:0] GA_FIRST = 16'b1100000001011001;  // chip 0 is the leftmost bit
+  // First 16 chips of IEEE 802.11ad's Ga128 and Gb128 in transmit order, typed
+  // in from the standard's tables with 1 for +1 and chip 0 leftmost
+  // (Ga128 = + + - - - - - - - + - + + - - +, Gb128 = - - + + + + + + + - + - - + + -)
+  localparam logic [15:0] GA_FIRST = 16'b1100000001011001;
   localparam logic [15:0] GB_FIRST = 16'b0011111110100110;
 
   logic       clk = 1'b0;
@@ -28,8 +23,9 @@ module reference_tb;
 
   always #5 clk = ~clk;
 
-  // Compare 16 chips from a position with the expected sign bits, where a
-  // negated segment (-1 for each +1) has sign bit 1 for each typed-in 1
+  // Compare 16 chips with the expected sign bits
+  // The generator's sign bit is 1 for -1, so a negated segment has a sign bit
+  // of 1 wherever the typed-in sequence has a 1.
   task automatic check(input string label, input int start, input logic [15:0] expected);
     for (int n = 0; n < 16; n++) begin
       checked++;
@@ -55,6 +51,7 @@ module reference_tb;
       end
       @(negedge clk);
     end
+    // Check stream 0 in block 0, which sends -Gb, -Ga and +Gb in segments 1 to 3
     check("segment 1, -Gb128", 128, GB_FIRST);
     check("segment 2, -Ga128", 256, GA_FIRST);
     check("segment 3, +Gb128", 384, ~GB_FIRST);
