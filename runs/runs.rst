@@ -214,6 +214,18 @@ and the DRC count is the detailed router's.
      - 
      - `17-trial-clock-pin-slew.rst`_
 
+   * - 18
+     - the standard's Golay order (e24ec1b); make signoff from an empty build folder at 4382f67, stopped after A's views
+     - A routed with two ECO rounds, timing missed; B routed with 77 Vt swaps; nothing signed off or recorded
+     - -20.3 SS routed, A (ECO judge); +6.0 SS, B
+     - 
+     - +3.7 FF routed, A and B (ECO judge)
+     - 0
+     - 0
+     - 106,964 final, A
+     - 15,796 (A)
+     - `18-mended-rtl-build.rst`_
+
 .. _01-first-synthesis.rst: 01-first-synthesis.rst
 .. _02-first-placement.rst: 02-first-placement.rst
 .. _03-reset-fanout.rst: 03-reset-fanout.rst
@@ -231,3 +243,4 @@ and the DRC count is the detailed router's.
 .. _15-release-run.rst: 15-release-run.rst
 .. _16-trial-revb-incremental-route.rst: 16-trial-revb-incremental-route.rst
 .. _17-trial-clock-pin-slew.rst: 17-trial-clock-pin-slew.rst
+.. _18-mended-rtl-build.rst: 18-mended-rtl-build.rst

@@ -13,6 +13,40 @@ angles per bin on a 64-bit valid/ready bus. It is one flat block in ASAP7 at
 
 ![routed layout](runs/img/routed-13.png)
 
+The picture is release 1.0's layout of revision A (run 13).
+
+## Repair after release 1.0
+
+Since release 1.0 the reference generator sends every stream's Golay pair in
+the order of IEEE 802.11ad, Ga128(n) = a_7(128 - n) (commit e24ec1b, with
+the model, the vectors, the specification's Reference sequences section
+and a testbench of the generator against the standard's first chips,
+`tests/unit/reference_tb.sv`). The number of taps has one default, the top
+module's parameter in `rtl/che.sv`, which `flow/config.mk` and the Makefile
+both follow (commit d2b43c9). `make signoff` runs sign-off without
+`--record`, so that its `record` check compares the figures with
+`runs/signoff.csv`, and `make record` writes that file (commits 4382f67
+and 7bda9dd). The limits and the pending list are the locked files: the
+pending list holds each revision's power goal of 75 mW, so a sign-off in
+which only that goal fails reads SIGNOFF OPEN, which `make signoff`
+accepts.
+
+The repair release is not made. Run 18
+([runs/18-mended-rtl-build.rst](runs/18-mended-rtl-build.rst)) built both
+revisions from commit 4382f67 with the unchanged flow. Revision A misses
+setup: after two ECO rounds the judge reads -20.3 ps at SS on 31 enables of
+the angle output registers, all reached from `ang_ready` through one BUFx24
+with 115 loads, and the clock report finds three unit skews over their
+targets with no open row. Revision B's edits, route and Vt swaps (77 cells)
+reach +6.0 ps setup at SS and +3.7 ps hold at FF, and its frozen check and
+scan flush pass. Neither revision was signed off or recorded in run 18, so
+`runs/signoff.csv` still holds release 1.0's figures, and the views in
+`views/` are release 1.0's. Until the repair release lands, the targets
+table below describes release 1.0, whose RTL sends the pairs in the
+recursion's order.
+
+## Release 1.0
+
 Both revisions are routed, with a GDS. Revision A's layout of record is
 run 13's ([runs/13-release-build.rst](runs/13-release-build.rst)): `make
 signoff` from a fresh clone with an empty build folder built it from the
@@ -45,7 +79,7 @@ order (B's detailed route first, then A's sign-off beside B's last stages and
 A's own checks), which brought the whole target from about 8 hours to 6 hours
 39 minutes.
 
-## Targets and results
+### Targets and results of release 1.0
 
 Revision A's figures come from run 13: `make signoff` at commit 0d49433 on
 the build that it made from an empty folder (`signoff run signoff/che.toml
@@ -102,7 +136,8 @@ with every check of the project passing, and again in release 1.0's (run 15's)
 uninterrupted `make signoff` from an empty folder, which exited 0 in 6 hours
 39 minutes. The RTL is frozen as of commit
 f5bd366 (see
-the specification's RTL freeze section). Each of the three surviving control
+the specification's RTL freeze section), and has changed since only in
+commit e24ec1b, for the Golay order. Each of the three surviving control
 mutants is proved equivalent at its unit's outputs, with the steps of the
 argument that are read from the RTL listed in `formal/mutants.rst`. CI
 installs what it needs; the last landing's CI run (commit d96c79e) passed in
@@ -111,7 +146,25 @@ Revision B's bus budgets on A's routed layout meet with the 10 ps to spare
 that A's closure asks for (run 13: the sample bus at B's 65% +33.2 ps
 setup at SS and +13.7 ps hold at FF).
 
-Open, with their causes. Release 1.0 is signed off by the sign-off command
+Open, with their causes. The repair release is not made:
+
+* On the mended RTL, revision A misses setup by 20.3 ps at SS after the ECO
+  stage's two rounds (run 18). Each round estimates the changed nets with
+  placement parasitics and then reroutes the whole design, and the
+  extracted slack came out 25 and 38 ps below the estimate on the enables
+  of the angle output registers, which one BUFx24 drives from `ang_ready`
+  with 115 loads. Splitting that net near its registers has not been tried.
+* On the same layout the clock report fails on three unit skews that have
+  no open row: `u_bin_transform` 62.99 ps at SS, `u_frame_ctl` 51.12 ps at
+  FF and 73.19 ps at SS.
+* No layout of the mended RTL is recorded in `runs/signoff.csv` or copied
+  into `views/`, and no `make signoff` of it has compared with recorded
+  figures.
+
+The scripts in `flow/trials` lie outside the build and CI, and run on
+release 1.0's layout, built at commit 9ec2804.
+
+Release 1.0 is signed off by the sign-off command
 for both revisions, but it does not meet every target of the specification:
 the 13 clock tree targets below, which the command does not measure, stay
 missed in both revisions after the attempts listed, with their best figures.
@@ -189,7 +242,9 @@ script stops and names the one that is missing. When HOME is empty, the run
 gets a temporary one.
 
 `make ci` regenerates the model's vectors and compares them with
-`tests/cases`, runs the unit testbenches, the four-state reset check (and the
+`tests/cases`, runs the unit testbenches (among them the reference
+generator's chip order against the standard's, and the same test on a copy
+of the generator in the recursion's order, which must fail), the four-state reset check (and the
 same check on a copy of the RTL with one reset removed, which must fail), the ECO stage's timing judge on its two bad inputs (which must fail),
 `signoff run signoff/che.toml --only lock,design,bench,coverage,mutants`, the
 flow through global placement with its checks, the floorplan and scan target
@@ -230,7 +285,8 @@ Other targets:
 | `make bench` | `signoff run signoff/che.toml --only lock,design,bench` |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final`, `make eco`, `make gds` | the flow stages, each saved as a database under `build/flow` and redone when its inputs' content changes; the ECO stage works on the routed database (`flow/eco.tcl`: port buffers, clock-pin slew, the sample inputs' hold buffers, port register skew, setup and hold repair; `flow/eco_route.tcl`: detailed routing), and the GDS is streamed from its layout |
 | `make flow-report` | placed timing, cell counts, SLVT share, revision B's bus slack and the layout picture |
-| `make signoff` | builds revision A to GDS with its views and revision B through its detailed route, then runs `signoff run signoff/che.toml --record` while B's extraction, Vt swaps and views and then A's own checks run beside it, then `signoff run signoff/che_b.toml --record` (8 jobs each) and B's checks; no two sign-off runs, and no sign-off run and detailed route, share the machine. The checks: the scan flush through all 17 chains of each revision's final netlist, the four-state reset simulation, the floorplan, pin, SLVT and cell-count targets on the final layout (and the same on a bad layout, which must fail), the clock tree report against the specification's targets with its open rows (and two bad inputs, which must fail), the ECO judge's bad inputs, and B's frozen check (and its bad input); it fails if any of them fails or if a verdict is not SIGNOFF PASS |
+| `make signoff` | builds revision A to GDS with its views and revision B through its detailed route, then runs `signoff run signoff/che.toml` while B's extraction, Vt swaps and views and then A's own checks run beside it, then `signoff run signoff/che_b.toml` (8 jobs each) and B's checks; no two sign-off runs, and no sign-off run and detailed route, share the machine. The checks: the scan flush through all 17 chains of each revision's final netlist, the four-state reset simulation, the floorplan, pin, SLVT and cell-count targets on the final layout (and the same on a bad layout, which must fail), the clock tree report against the specification's targets with its open rows (and two bad inputs, which must fail), the ECO judge's bad inputs, and B's frozen check (and its bad input); it fails if any of them fails or if a verdict is neither SIGNOFF PASS nor SIGNOFF OPEN (every failing item on the pending list). Sign-off compares the figures with `runs/signoff.csv` and does not write it |
+| `make record`, `make record-a`, `make record-b` | sign-off with `--record` on the built layout of both revisions, or of one, which writes its figures into `runs/signoff.csv`; run after a change that moves the figures, once the views are copied into `views/`, and commit the file with that change |
 | `make scan-flush`, `make scan-flush-bad` | the scan flush on the placed database, and on a chain list one flop short and a netlist with a cut chain, which must fail |
 | `make clock-report`, `make clock-report-bad`, `make clock-report-pending-bad` | the clock tree against the specification's targets at SS, TT and FF, with the open rows of `flow/clock_pending.tcl`; the same against impossible targets, and with a row whose target is met, both of which must fail |
 | `make views` | the hand-off views of both revisions (GDS, netlist, LEF, Liberty at SS/TT/FF, SPEF, SDCs, pin table) |
