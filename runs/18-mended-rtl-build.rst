@@ -82,9 +82,11 @@ A's figures, then build B and record B's. Lines from the logs are in
 Revision A misses setup
 -----------------------
 
-All 31 failing endpoints are enables of the angle output registers
-(``u_angle_out.ang_data``), reached from the ``ang_ready`` port. The worst
-path, in sign-off's own timing at SS:
+The judge counts 31 failing endpoints. The five failing paths that
+sign-off's own setup report at SS lists (``timing/func/SS/setup.rpt``) all
+start at the ``ang_ready`` port and end at enables of the angle output
+registers (``u_angle_out.ang_data`` bits 8, 32, 33, 37 and 45), through the
+same buffer. The other 26 endpoints were not read. The worst path:
 
 .. code-block:: text
 

@@ -34,9 +34,10 @@ accepts.
 The repair release is not made. Run 18
 ([runs/18-mended-rtl-build.rst](runs/18-mended-rtl-build.rst)) built both
 revisions from commit 4382f67 with the unchanged flow. Revision A misses
-setup: after two ECO rounds the judge reads -20.3 ps at SS on 31 enables of
-the angle output registers, all reached from `ang_ready` through one BUFx24
-with 115 loads, and the clock report finds three unit skews over their
+setup: after two ECO rounds the judge reads -20.3 ps at SS on 31
+endpoints. The five worst paths in sign-off's report run from `ang_ready`
+through one BUFx24 with 115 loads to enables of the angle output
+registers, and the clock report finds three unit skews over their
 targets with no open row. Revision B's edits, route and Vt swaps (77 cells)
 reach +6.0 ps setup at SS and +3.7 ps hold at FF, and its frozen check and
 scan flush pass. Neither revision was signed off or recorded in run 18, so
@@ -151,9 +152,9 @@ Open, with their causes. The repair release is not made:
 * On the mended RTL, revision A misses setup by 20.3 ps at SS after the ECO
   stage's two rounds (run 18). Each round estimates the changed nets with
   placement parasitics and then reroutes the whole design, and the
-  extracted slack came out 25 and 38 ps below the estimate on the enables
-  of the angle output registers, which one BUFx24 drives from `ang_ready`
-  with 115 loads. Splitting that net near its registers has not been tried.
+  extracted slack came out 25 and 38 ps below the estimate. The five worst
+  paths in sign-off's report end at enables of the angle output registers,
+  which one BUFx24 drives from `ang_ready` with 115 loads. Splitting that net near its registers has not been tried.
 * On the same layout the clock report fails on three unit skews that have
   no open row: `u_bin_transform` 62.99 ps at SS, `u_frame_ctl` 51.12 ps at
   FF and 73.19 ps at SS.
