@@ -75,9 +75,15 @@ A's figures, then build B and record B's. Lines from the logs are in
        chains, and B's frozen check compared 15,361 instances with 0
        failures (its bad input gave 2)
    * - A's sign-off without ``--record``
-     - from 14:27
-     - started by hand in the clone, with ``views/a`` copied from this
-       build as ``make views-update-a`` does (below)
+     - 14:27 to 14:58
+     - started by hand in the clone (``signoff run signoff/che.toml -j
+       8``), with ``views/a`` copied from this build as ``make
+       views-update-a`` does: **SIGNOFF FAIL che**, 26 passed, failed
+       ``slack`` and ``record``, ``goals`` open (below)
+   * - B's sign-off without ``--record``
+     - from 14:59
+     - started by hand in the same way, with ``views/b`` copied from this
+       build
 
 Revision A misses setup
 -----------------------
@@ -117,6 +123,47 @@ The clock report also fails: three unit skews miss with no open row in
 ``u_frame_ctl`` 51.12 ps at FF and 73.19 ps at SS, against 50 / 30 ps).
 The global skew at SS is 84.18 ps against 85 ps.
 
+A's sign-off
+------------
+
+Sign-off read the same setup slack as the judge, ``fail setup/func/SS:
+-0.020329 ns (at least 0), ang_ready to
+u_angle_out.ang_data[33]$_SDFFE_PP0P_/D; 31 of 29119 endpoints miss, by
+0.2712 ns in all``. The ``record`` check, which compares now that sign-off
+runs without ``--record``, failed on that figure alone: ``fail
+setup_slack_ns: -0.020329, recorded as 0.001323 (within 0.017)``, and its
+other 15 figures lie within 2% of release 1.0's. The power goal is open on
+the locked pending row at 83.639 mW. Every other check passed, among them
+``equiv`` (the routed netlist against the mended RTL), ``bench``,
+``gatesim``, ``drc``, ``lvs``, ``ir`` and ``rebuilt`` (against the views
+copied from this build, which are not committed). Hold is +3.7 ps at FF.
+Its lines are in ``reports/18-signoff-a.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 (run 15)
+     - run 18
+   * - setup slack at SS
+     - +1.3 ps
+     - -20.3 ps
+   * - hold slack at FF
+     - +7.3 ps
+     - +3.7 ps
+   * - power
+     - 83.484 mW
+     - 83.639 mW
+   * - cell area
+     - 15,771 um2
+     - 15,796 um2
+   * - wire length
+     - 516,110 um
+     - about 512,410 um
+   * - synthesized cells
+     - 106,611
+     - about 106,420
+
 Nothing was recorded
 --------------------
 
@@ -154,8 +201,7 @@ A's own checks
 Not run or not finished
 -----------------------
 
-* B's sign-off did not run. B's views were built but are not committed.
-* A's sign-off was still running at the time of writing; its verdict
-  follows in the next record.
+* B's sign-off was still running at the time of writing. B's views were
+  built but are not committed.
 * The release of this RTL, one ``make signoff`` from a clean checkout that
   compares with recorded figures, waits for revision A to meet setup.

@@ -40,7 +40,11 @@ through one BUFx24 with 115 loads to enables of the angle output
 registers, and the clock report finds three unit skews over their
 targets with no open row. Revision B's edits, route and Vt swaps (77 cells)
 reach +6.0 ps setup at SS and +3.7 ps hold at FF, and its frozen check and
-scan flush pass. Neither revision was signed off or recorded in run 18, so
+scan flush pass. Sign-off of A's layout, without `--record`, read
+**SIGNOFF FAIL che**: `slack` (-20.3 ps) and `record`, whose compare with
+release 1.0's figures failed on the setup slack alone, with the power goal
+open at 83.6 mW and the other 26 checks passing (`equiv` against the
+mended RTL among them). Neither revision was recorded in run 18, so
 `runs/signoff.csv` still holds release 1.0's figures, and the views in
 `views/` are release 1.0's. Until the repair release lands, the targets
 table below describes release 1.0, whose RTL sends the pairs in the
@@ -141,8 +145,8 @@ the specification's RTL freeze section), and has changed since only in
 commit e24ec1b, for the Golay order. Each of the three surviving control
 mutants is proved equivalent at its unit's outputs, with the steps of the
 argument that are read from the RTL listed in `formal/mutants.rst`. CI
-installs what it needs; the last landing's CI run (commit d96c79e) passed in
-1,025 s.
+installs what it needs; at commit 3f09194, on a clean clone with an empty
+HOME beside run 18's sign-off of A, `.ci/run` passed in 736 s.
 Revision B's bus budgets on A's routed layout meet with the 10 ps to spare
 that A's closure asks for (run 13: the sample bus at B's 65% +33.2 ps
 setup at SS and +13.7 ps hold at FF).
@@ -158,6 +162,7 @@ Open, with their causes. The repair release is not made:
 * On the same layout the clock report fails on three unit skews that have
   no open row: `u_bin_transform` 62.99 ps at SS, `u_frame_ctl` 51.12 ps at
   FF and 73.19 ps at SS.
+* Revision B's sign-off on run 18's layout had not ended at landing.
 * No layout of the mended RTL is recorded in `runs/signoff.csv` or copied
   into `views/`, and no `make signoff` of it has compared with recorded
   figures.
