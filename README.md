@@ -72,8 +72,8 @@ started at 07:18 UTC on 2026-12-27, uninterrupted. It rebuilt A's and B's
 final databases with the same SHA-1 as runs 13 and 14 and views equal to the
 committed ones, signed both off (**SIGNOFF PASS che**, 28 passed, at 12:57;
 **SIGNOFF PASS che_b**, 29 passed, at about 13:55), ran every one of the
-project's own checks for both, and exited 0 after 6 hours 39 minutes. Since
-9ec2804 no stage of the flow and no stage input has changed: later commits
+project's own checks for both, and exited 0 after 6 hours 39 minutes. From
+9ec2804 to a626a48 no stage of the flow and no stage input changed: those commits
 changed the records, this README, `doc/integration.rst`, the trial scripts
 in `flow/trials` and the reasons in the open rows of `flow/clock_pending.tcl`.
 Runs 13 and 14 had
