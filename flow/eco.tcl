@@ -305,6 +305,74 @@ eco_say "$delayed clock buffers for port register skew"
 # flow cloned after scan_en was buffered, 236 um from its driver)
 eco_slew_repair $tag
 eco_report_slack "after the slew buffers"
+
+# ---------------------------------------------------------------------------
+# Fan-out on failing setup paths
+# Run 18 missed setup at SS by 20.3 ps on ang_ready's path to the angle output
+# registers: the enable's BUFx24 drove 115 loads within 13 by 32 um, and the
+# far loads saw 162 ps of slew and 52 ps of wire delay. Two rounds of timing
+# repair left it, and each round's estimate read it about 25 ps better than
+# extraction did. Each signal net on a failing path at SS with more than 32
+# loads is therefore split by place into groups of at most 32 loads, each
+# behind a buffer of its own at the group's centre.
+proc eco_fanout_groups {loads size} {
+  if {[llength $loads] <= $size} {
+    return [list $loads]
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [eco_fanout_groups [lrange $sorted 0 [expr {$half - 1}]] $size] \
+    [eco_fanout_groups [lrange $sorted $half end] $size]]
+}
+
+set fanout_nets [dict create]
+foreach path [find_timing_paths -path_delay max -corner slow -slack_max 0.0 -group_path_count 1000 -endpoint_path_count 1] {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [get_property $pin direction] ne "output"} {
+      continue
+    }
+    set db_net [$iterm getNet]
+    if {$db_net eq "NULL" || [$db_net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    if {[llength $loads] > 32 && ![llength [get_pins -quiet -of_objects $net -filter "is_clock == 1"]]} {
+      dict set fanout_nets [get_full_name $net] $net
+    }
+  }
+}
+set fanout_buffers 0
+dict for {net_name net} $fanout_nets {
+  set loads {}
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    lappend loads [list $pin {*}[eco_pin_xy $pin]]
+  }
+  set groups [eco_fanout_groups $loads 32]
+  foreach group $groups {
+    set x 0.0
+    set y 0.0
+    foreach load $group {
+      set x [expr {$x + [lindex $load 1]}]
+      set y [expr {$y + [lindex $load 2]}]
+    }
+    set x [expr {$x / [llength $group]}]
+    set y [expr {$y / [llength $group]}]
+    incr fanout_buffers
+    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_SL -load_pins [lmap load $group {lindex $load 0}] \
+      -location [list $x $y] -buffer_name ${tag}_fanbuf_$fanout_buffers -net_name ${tag}_fannet_$fanout_buffers
+  }
+  eco_say [format "net %s: %d loads split into %d groups, each behind a BUFx6f_ASAP7_75t_SL" \
+    $net_name [llength $loads] [llength $groups]]
+}
+eco_say "[dict size $fanout_nets] nets over 32 loads on failing setup paths, $fanout_buffers fan-out buffers"
+eco_report_slack "after the fan-out buffers"
 repair_timing -setup -setup_margin 20 -repair_tns 100 -max_iterations 300 -verbose
 eco_report_slack "after setup repair"
 repair_timing -hold -hold_margin 12 -verbose

@@ -229,6 +229,10 @@ proc eco_pin_xy {pin} {
 # - each SRAM clock pin gets a BUFx12f of its own beside the pin: a pin is
 #   25 fF, as much as about 40 register clock pins, and in run 09 two of them
 #   shared a BUFx8 with three registers, which then read 66.3 ps;
+# - a tree buffer on the net gets no clock buffer in front of it, since that
+#   would add a level to its whole branch (run 18: one in front of a long-wire
+#   buffer made three u_frame_ctl registers the latest clock pins of the
+#   block, 432.2 ps at SS, and the unit's skew 73.2 ps);
 # - the register loads are grouped by place (within 24 um of the group's first
 #   load, at most 16 loads), and each group that holds a sink over the limit
 #   gets its own buffer at the group's centre.
@@ -278,8 +282,11 @@ proc eco_clock_slew {prefix} {
       if {[get_property $pin direction] ne "input"} {
         continue
       }
+      set master [get_property [get_cells -of_objects $pin] ref_name]
       if {[eco_is_macro_pin $pin]} {
         lappend macro_pins $pin
+      } elseif {[string match BUF* $master] || [string match INV* $master]} {
+        continue
       } else {
         lappend loads [list $pin {*}[eco_pin_xy $pin] [eco_slew_ps $pin $typical]]
       }
