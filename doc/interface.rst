@@ -131,21 +131,21 @@ both two's complement.
 
 Drive ``smp_cef_start`` high for one cycle, in the cycle whose chip 0 is the
 first CEF chip. The core accepts the strobe when it is idle, that is when all
-of these hold in the cycle after the strobe:
+of these hold in the strobe's cycle:
 
 * neither reset is active and the control values have arrived in the core
   since the last reset of either domain (``STATUS.cfg_loaded`` = 1),
 * ``CTRL.enable`` is 1 in the core,
-* no frame is in the block.
+* no frame is in the block (a frame is in the block up to and including the
+  cycle in which its last word is accepted).
 
 An accepted strobe starts a frame. The core captures 1536 + ceil((TAPS-1)/3)
 + 1 words from the strobe's word on (1,553 at ``TAPS`` = 48). A strobe that is
 not accepted is ignored. It adds 1 to ``IGNORED_COUNT`` and raises
 ``STATUS.strobe_ignored``, and the frame in progress is not disturbed.
 
-A frame stays in the block until its last angle word has been accepted. If
-the last word is accepted in cycle E, a strobe in cycle E is ignored and a
-strobe in cycle E + 1 or later is accepted.
+If the last word of a frame is accepted in cycle E, a strobe in cycle E is
+ignored and a strobe in cycle E + 1 or later is accepted.
 
 Angle bus
 ---------
@@ -278,7 +278,8 @@ acknowledged and ignored. Writes to read-only registers are ignored.
      - 0x00000000
      - [0] frame_done, [1] strobe_ignored, [2] parity_error, each sticky and
        cleared by writing 1. [8] busy, a frame is in the block. [9]
-       cfg_loaded, the core holds the current ``CTRL``
+       cfg_loaded, the control values have arrived in the core since the
+       last reset of either domain
    * - 0x00C
      - ``IRQ_EN``
      - RW
@@ -318,9 +319,8 @@ previous one is acknowledged, so these fields trail the core by at most
 ``reg_irq`` one ``ctl_clk`` cycle later.
 ``STATUS.busy`` and ``STATUS.cfg_loaded`` read 1 only while the core is out of
 reset. When you write ``CTRL``, the core uses the new value at most 50 ns
-after the write is accepted. ``STATUS.cfg_loaded`` tells you when the core
-holds a value again after a reset. It does not show whether a later write
-has arrived.
+after the write is accepted. ``STATUS.cfg_loaded`` does not show whether a
+later write has arrived.
 
 Interrupt
 ---------
@@ -376,11 +376,23 @@ Resets
 ------
 
 ``rst_n`` and ``ctl_rst_n`` are asynchronous at the pins. Each one reaches a
-two-flop synchronizer of its own domain, so each domain enters and leaves
-reset on the second or third rising edge of its clock after the pin changes.
+two-flop synchronizer of its own domain. The control domain enters and leaves
+reset on the second or third rising edge of ``ctl_clk`` after ``ctl_rst_n``
+changes. Each unit of the core takes a registered copy of its synchronized
+reset, so ``ang_valid`` and ``ang_data`` are cleared on the fourth or fifth
+rising edge of ``clk`` after ``rst_n`` falls (a word can still transfer on
+that edge and the ones before it), and the core samples strobes again from
+the fourth or fifth rising edge after ``rst_n`` rises.
+
 Hold each reset low for at least 32 ns, with both clocks running. The two
 resets can be applied alone or together, in any order and at any time, and a
 reset of one domain makes no event in the other.
+
+After power-up, each domain's outputs and registers have no meaning until its
+first reset, and a core that has not been reset can set ``STATUS`` bits. At
+power-up with ``rst_n`` low, ``ang_valid`` has no meaning at the first five
+rising edges of ``clk``. Write 0x7 to ``STATUS`` once both domains have been
+reset.
 
 No port accepts a transfer while the logic behind it is in reset. While the
 core is in reset, no sample is captured and ``ang_valid`` is 0. While the
@@ -393,6 +405,8 @@ the third or fourth rising edge of ``ctl_clk`` after ``ctl_rst_n`` rises.
 
 After either reset, the control values are sent to the core again. The core
 ignores strobes until they arrive, which is at most 45 ns after the reset pin
+rises. ``STATUS.busy``, ``STATUS.cfg_loaded``, the counts, ``LATENCY`` and the
+events held in the core read as usual at most 109 ns after the reset pin
 rises.
 
 .. list-table::
@@ -404,11 +418,12 @@ rises.
      - ``ctl_rst_n`` alone
    * - ``smp_data``, ``smp_cef_start``
      - Not captured during the reset. Strobes are ignored until the control
-       values arrive, and those that come after the reset are counted and
-       reported.
+       values arrive, and those that the core samples after the reset are
+       counted and reported.
      - The frame in progress goes on. New strobes are ignored from when the
        core sees the control reset until the control values arrive again.
-       They are counted and reported.
+       They are counted and reported. A frame in capture keeps the core's
+       ``parity_invert`` until the values sent after the reset arrive.
    * - ``ang_valid``, ``ang_data``
      - ``ang_valid`` = 0 and ``ang_data`` = 0. The frame in progress is
        dropped, including words that have not been accepted. The next frame
@@ -430,14 +445,14 @@ rises.
      - Follows ``STATUS`` as usual.
      - 0 during the reset, and afterwards until you set ``IRQ_EN`` again.
    * - counters, events
-     - The counters restart at 0. Events that the core had not yet sent are
-       dropped.
+     - The counters restart at 0. Events that had not reached ``STATUS``
+       when the control domain sees the core reset are dropped.
      - The core keeps its counters. Events that had not reached ``STATUS``
        when the control domain entered reset are reported after it. An event
-       whose ``STATUS`` bit was set in the last three ``ctl_clk`` cycles
-       before the control domain entered reset is reported both before and
-       after the reset, because the core is told that an event has arrived
-       only three cycles after it sets ``STATUS``.
+       whose ``STATUS`` bit was set on the edge that started the control
+       reset, or on one of the two edges before it, is reported after the
+       reset even if you saw it before, because the core is told that an
+       event has arrived only three cycles after it sets ``STATUS``.
 
 A reset of both domains together does both of the above. After it the
 register map holds the reset values, the counts read 0, and the core accepts

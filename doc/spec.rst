@@ -430,8 +430,9 @@ with an asynchronous one.
   in the core. The core sends a status snapshot (pending bits, counters, busy,
   latency) under a second handshake, and clears the pending bits that a
   snapshot carried once the control side acknowledges it. No event is lost,
-  however close together events come or however close they come to a reset
-  of either domain.
+  however close together events come or however close they come to a
+  control reset. A core reset drops the events that have not reached
+  ``STATUS`` when the control side sees it, as it clears the counters.
 * The control side ORs a snapshot's events into ``STATUS`` at the edge that
   captures it, and toggles the acknowledge three ``ctl_clk`` cycles later.
   A ``ctl_rst_n`` that is already low at the pins at the capture edge
@@ -485,12 +486,44 @@ Resets
 ``rst_n`` and ``ctl_rst_n`` are active low and asynchronous at the pins. Both
 must be held low for at least 32 ns. That length covers the worked round trip
 of the longer case, a core reset seen by the control domain: two ``clk``
-cycles through the core synchronizer and one to reset the core flops (2.6 ns),
-then up to three ``ctl_clk`` cycles through the control domain's reset
-synchronizer and one to reload its copies (20 ns), plus the synchronizer's
-uncertainty of one ``ctl_clk`` cycle (5 ns), rounded up. A control reset
-needs three ``ctl_clk`` cycles to reach the control flops (15 ns) and four
-``clk`` cycles to reach the core's copies (3.4 ns).
+cycles through the core synchronizer, one for the units' copies and one to
+reset the core flops (3.4 ns), then up to three ``ctl_clk`` cycles through
+the control domain's reset synchronizer and one to reload its copies (20 ns),
+plus the synchronizer's uncertainty of one ``ctl_clk`` cycle (5 ns), rounded
+up. A control reset needs three ``ctl_clk`` cycles to reach the control flops
+(15 ns) and four ``clk`` cycles to reach the core's copies (3.4 ns).
+
+The longest wait for the snapshot fields after a reset follows a control
+reset. The control side signals that it is ready four ``ctl_clk`` cycles
+after it leaves reset, and the core sends its first snapshot as soon as it
+sees that, before the control values can arrive, so ``cfg_loaded`` comes with
+the second snapshot. The control values leave one ``ctl_clk`` cycle after the
+ready and reach the core within five ``clk`` cycles, 44.3 ns after
+``ctl_rst_n`` rises. After a core reset alone, the core signals ready 6.8 ns
+after ``rst_n`` rises, and the same count gives 77.8 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - step after ``ctl_rst_n`` rises
+     - worst case
+   * - the control domain leaves reset
+     - 15 ns
+   * - the control side raises its ready indication
+     - 20 ns
+   * - the core sees the ready and sends its first snapshot
+     - 3.4 ns
+   * - the first snapshot is captured
+     - 25 ns
+   * - the control side waits to acknowledge it
+     - 15 ns
+   * - the acknowledge reaches the core and the next snapshot leaves
+     - 5.1 ns
+   * - the next snapshot, which carries ``cfg_loaded``, is captured
+     - 25 ns
+   * - total
+     - 108.5 ns
 
 While the core is in reset, no sample is captured and ``ang_valid`` is low.
 While the control domain is in reset, ``reg_ack`` and ``reg_irq`` are low.
