@@ -21,7 +21,7 @@ Signal pins
 -----------
 
 Each group is spread evenly over the span given. Positions are the pin
-centers of run 13's layout (the same as run 10's), which ``che_pins.csv``
+centers of run 19's layout, which ``che_pins.csv``
 lists pin by pin.
 
 .. list-table::
@@ -109,7 +109,7 @@ high during scan shift.
 
 The timing models count the block's clock tree from an ideal edge at its
 clock pins. The mean clock arrival at the block's registers, measured in the
-sessions that wrote run 13's models (revision A after the ECO stage), is:
+sessions that wrote run 19's models (revision A after the ECO stage), is:
 
 .. list-table::
    :header-rows: 1
@@ -119,19 +119,19 @@ sessions that wrote run 13's models (revision A after the ECO stage), is:
      - TT (ps)
      - FF (ps)
    * - ``clk``
-     - 334.5
-     - 258.2
-     - 217.4
+     - 338.7
+     - 260.5
+     - 219.0
    * - ``ctl_clk``
-     - 48.0
-     - 37.9
-     - 32.6
+     - 49.0
+     - 38.7
+     - 33.2
 
 To line the block's registers up with your own, your tree must reach the
 ``clk`` pin earlier than your registers by about this insertion delay. The
 models also give the shortest and longest paths of the block's tree on each
-clock pin (``min_clock_tree_path`` and ``max_clock_tree_path``), 298 to
-386 ps on ``clk`` at SS in run 13, for a tree builder that reads them.
+clock pin (``min_clock_tree_path`` and ``max_clock_tree_path``), 306 to
+401 ps on ``clk`` at SS in run 19, for a tree builder that reads them.
 
 Port budgets
 ------------
@@ -234,11 +234,9 @@ them and from which layout, so a reader of the pin table must skip one line
 before the column names. ``make views-update-a`` (or ``-b``) copies the
 built files there, and sign-off's ``rebuilt`` check fails while they differ
 from the views built from the layout of record. The committed views of
-revision A are run 13's, written from the ECO stage's layout, and those of
-revision B are run 14's, written from B's layout after its Vt swaps on run
-13's layout of A. Release 1.0's ``make signoff`` (run 15, from an empty
-build folder at commit 9ec2804) built all of them again from its own
-layouts, byte for byte the same as the committed ones.
+revision A are run 19's, written from the ECO stage's layout, and those of
+revision B are run 19's too, written from B's layout after its Vt swaps on
+run 19's layout of A.
 
 Timing models
 -------------
@@ -262,7 +260,7 @@ checks, so the models also carry the scan paths for scan shift at the top.
 
 Some arcs of the committed models, at 4 fF on the outputs, as
 ``scripts/view_arcs.py`` prints them (SS / TT / FF, in ps; revision A from
-run 13, revision B from run 14):
+both revisions from run 19):
 
 .. list-table::
    :header-rows: 1
@@ -271,20 +269,20 @@ run 13, revision B from run 14):
      - revision A
      - revision B
    * - ``clk`` to ``ang_data``, ``ang_valid``, latest
-     - 519.3 / 384.3 / 311.6
-     - 525.2 / 388.7 / 314.8
+     - 527.8 / 390.5 / 315.4
+     - 533.1 / 394.7 / 318.9
    * - ``smp_data`` setup to ``clk``, largest
-     - -168.2 / -145.0 / -129.5
-     - -168.2 / -145.0 / -129.4
+     - -153.1 / -139.4 / -127.9
+     - -153.0 / -139.3 / -127.8
    * - ``smp_data`` hold to ``clk``, largest
-     - 249.8 / 200.4 / 175.2
-     - 249.8 / 200.4 / 175.2
+     - 241.7 / 199.4 / 176.4
+     - 241.6 / 199.4 / 176.4
    * - ``ang_ready`` setup to ``clk``
-     - -6.0 / -28.8 / -41.5
-     - -6.1 / -25.3 / -36.5
+     - 3.8 / -22.5 / -36.8
+     - -14.2 / -31.3 / -39.5
    * - ``ang_ready`` hold to ``clk``
-     - 241.5 / 197.3 / 176.3
-     - 233.1 / 188.4 / 166.2
+     - 233.1 / 191.1 / 170.5
+     - 231.8 / 186.7 / 164.4
 
 Estimates
 ---------
