@@ -226,6 +226,18 @@ and the DRC count is the detailed router's.
      - 15,796 (A)
      - `18-mended-rtl-build.rst`_
 
+   * - 19
+     - the standard's Golay order (e24ec1b); run 18's clone at 360760b, ECO stage and later redone
+     - A: the ECO stage splits ang_ready's enable net and meets in one round, SIGNOFF OPEN (power goal only), recorded; B: 55 Vt swaps, SIGNOFF OPEN (power goal only), recorded
+     - +9.4 SS, A; +6.5 SS, B (sign-off)
+     - 
+     - +3.7 FF, A and B (sign-off)
+     - 0
+     - 0
+     - 106,863 final, A
+     - 15,780 (A)
+     - `19-eco-fanout-split.rst`_
+
 .. _01-first-synthesis.rst: 01-first-synthesis.rst
 .. _02-first-placement.rst: 02-first-placement.rst
 .. _03-reset-fanout.rst: 03-reset-fanout.rst
@@ -244,3 +256,4 @@ and the DRC count is the detailed router's.
 .. _16-trial-revb-incremental-route.rst: 16-trial-revb-incremental-route.rst
 .. _17-trial-clock-pin-slew.rst: 17-trial-clock-pin-slew.rst
 .. _18-mended-rtl-build.rst: 18-mended-rtl-build.rst
+.. _19-eco-fanout-split.rst: 19-eco-fanout-split.rst
