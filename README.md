@@ -151,8 +151,9 @@ the specification's RTL freeze section), and has changed since only in
 commit e24ec1b, for the Golay order. Each of the three surviving control
 mutants is proved equivalent at its unit's outputs, with the steps of the
 argument that are read from the RTL listed in `formal/mutants.rst`. CI
-installs what it needs; at commit 3f09194, on a clean clone with an empty
-HOME beside run 18's sign-off of A, `.ci/run` passed in 736 s.
+installs what it needs; at commit 945b11c, on a clean clone with an empty
+HOME, niced beside run 20's synthesis, placement and tree, `.ci/run` passed
+in 627 s.
 Revision B's bus budgets on A's routed layout meet with the 10 ps to spare
 that A's closure asks for (run 19: the sample bus at B's 65% +10.3 ps
 setup at SS and +12.2 ps hold at FF, `ang_ready` +11.2 ps on the north
