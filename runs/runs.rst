@@ -238,6 +238,18 @@ and the DRC count is the detailed router's.
      - 15,780 (A)
      - `19-eco-fanout-split.rst`_
 
+   * - 20
+     - the standard's Golay order (e24ec1b); the repair release: make signoff from a fresh clone of bb79f74 with an empty build folder
+     - both revisions built and signed off in one run: SIGNOFF OPEN che (29 passed) and che_b (30 passed), the pending power goal alone open, record compared and passed, every project check passing; databases equal to runs 18 and 19
+     - +9.4 SS, A; +6.5 SS, B (sign-off)
+     - 
+     - +3.7 FF, A and B (sign-off)
+     - 0
+     - 0
+     - 106,863 final, A
+     - 15,780 (A)
+     - `20-repair-release.rst`_
+
 .. _01-first-synthesis.rst: 01-first-synthesis.rst
 .. _02-first-placement.rst: 02-first-placement.rst
 .. _03-reset-fanout.rst: 03-reset-fanout.rst
@@ -257,3 +269,4 @@ and the DRC count is the detailed router's.
 .. _17-trial-clock-pin-slew.rst: 17-trial-clock-pin-slew.rst
 .. _18-mended-rtl-build.rst: 18-mended-rtl-build.rst
 .. _19-eco-fanout-split.rst: 19-eco-fanout-split.rst
+.. _20-repair-release.rst: 20-repair-release.rst
