@@ -123,7 +123,7 @@ signoff: gds views-a
 	wait $$signoff_a; \
 	echo "signoff: che: $$(tail -n 1 $(BUILD)/logs/signoff_che.log)"; \
 	if ! tail -n 1 $(BUILD)/logs/signoff_che.log | grep -q -E "SIGNOFF (PASS|OPEN)"; then status=1; fi; \
-	if [ $$status -eq 0 ]; then echo "signoff: revision A signed off and its own checks passed"; \
+	if [ $$status -eq 0 ]; then echo "signoff: che's verdict is PASS, or OPEN with every failing item pending, and A's own checks passed"; \
 	else echo "signoff: revision A: a check failed"; fi; \
 	if [ $$built_b -eq 1 ]; then \
 	  $(SIGNOFF) run signoff/che_b.toml -j $(SIGNOFF_JOBS) > $(BUILD)/logs/signoff_che_b.log 2>&1; \
