@@ -236,7 +236,8 @@ built files there, and sign-off's ``rebuilt`` check fails while they differ
 from the views built from the layout of record. The committed views of
 revision A are run 19's, written from the ECO stage's layout, and those of
 revision B are run 19's too, written from B's layout after its Vt swaps on
-run 19's layout of A.
+run 19's layout of A. Release 1.1's ``make signoff`` (run 20) rebuilt all
+of them byte for byte.
 
 Timing models
 -------------
@@ -248,6 +249,11 @@ session reads the database, the functional constraints and the SPEF. The
 constraints are read without their ``set_driving_cell``, because
 ``write_timing_model`` would count the clock pin's driver into every arc
 (25 ps). Your own driver on ``clk`` is therefore timed at the top.
+Under these constraints the ports' slew is 0, and the fast session reads
+a hold slack of -2.1 ps from ``scan_in[15]`` through two hold buffers to
+``u_tap_select.data_q[106]`` (run 20); sign-off, with its driving cell,
+meets hold there. The fast model's hold value for ``scan_in[15]`` is what
+your scan path at the top must meet.
 
 ``write_timing_model`` sets aside the port delays, port loads and derates of
 the constraints, so the models hold no budget and no on-chip variation. Apply
