@@ -78,7 +78,7 @@ both revisions, the flow's ECO judge, the clock report and the checks that
 | equivalence, crossings | pass | pass | pass | met |
 | recorded figures | within 2% of `runs/signoff.csv` | `record` 16 of 16 | `record` 17 of 17 | met |
 | locked limits | the project's copies equal the locked files | `lock` 3 of 3 | `lock` 2 of 2 | met |
-| CI time | under 20 minutes | `.ci/run` passed in 627 s on a clean clone of commit 945b11c with an empty HOME, niced beside run 20's first stages; CI after the session that landed d8ef2d4 passed in 608 s | | met |
+| CI time | under 20 minutes | `.ci/run` passed in 589 s on a clean clone of commit 5ab2702 with an empty HOME, alone on the machine; in 627 s at commit 945b11c, niced beside run 20's first stages; CI after the session that landed d8ef2d4 passed in 608 s | | met |
 | sign-off | SIGNOFF PASS | SIGNOFF OPEN, 29 passed, power goal open | SIGNOFF OPEN, 30 passed, power goal open | open (power goal only) |
 
 ## Status
